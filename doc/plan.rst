@@ -333,3 +333,16 @@ RTL (runs/final_flow.rst): 51,397 cells from synthesis at ``SORT_WIDTH`` 4
 the clock tree and repair, which with the macros' 1.51 mm2 at 53% gives a
 core 2,328.48 um square and a die 3,055 um square. Placed utilization is
 52.7%.
+
+That outline is now fixed in the floorplan settings rather than sized from
+each netlist, so that an ECO or a change to repair cannot move the die. Its
+derivation: the core side is the square root of the cell area after scan,
+tree and repair plus the macro area, over 0.53, rounded to the 30.24 um
+step on which the rows (3.78 um) and sites (0.48 um) meet the Metal1 to
+Metal5 tracks: 77 steps, 2,328.48 um. The core starts 362.88 um (12 steps)
+from the die's edge, the first step beyond the 140 um of bond pad and seal
+ring, the 180 um pad cells and a 40 um core ring; twice that plus the core
+gives 3,054.24 um, rounded up to a die of 3,055 um square (9,333,025 um2,
+within the specification's goal of at most 9,333,100 um2). The floorplan
+still prints the side that the netlist in hand would ask for, and the
+floorplan check reports utilization against 53%.

@@ -72,13 +72,18 @@ if {[info exists ::env(CELL_AREA_ESTIMATE)]} {
   puts "Cell area estimate taken from CELL_AREA_ESTIMATE in place of the netlist's: $::env(CELL_AREA_ESTIMATE) um2"
   set cell_estimate $::env(CELL_AREA_ESTIMATE)
 }
-set core_side [expr {sqrt(($cell_estimate + $macro_area) / $target_utilization)}]
-set core_side [expr {round($core_side / $core_step) * $core_step}]
+set estimate_side [expr {sqrt(($cell_estimate + $macro_area) / $target_utilization)}]
+set estimate_side [expr {round($estimate_side / $core_step) * $core_step}]
 set core_origin [expr {ceil(($pad_offset + $pad_depth + $pad_to_core) / $core_step) * $core_step}]
 set core_top [expr {$core_origin + $core_side}]
-set die_side [expr {ceil(2 * $core_origin + $core_side)}]
-puts [format "Cells after scan, tree and repair: %.0f um2; core %.2f um square at %.2f um; die %.0f um" \
-  $cell_estimate $core_side $core_origin $die_side]
+if {abs($core_side / $core_step - round($core_side / $core_step)) > 1e-6} {
+  error "core side $core_side um is not a whole multiple of $core_step um"
+}
+if {ceil(2 * $core_origin + $core_side) != $die_side} {
+  error "die side $die_side um does not hold the core $core_side um at $core_origin um from its edge"
+}
+puts [format "Cells after scan, tree and repair: %.0f um2, for which the target utilization asks a core of %.2f um; fixed outline: core %.2f um square at %.2f um, die %.0f um" \
+  $cell_estimate $estimate_side $core_side $core_origin $die_side]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_side $die_side] \

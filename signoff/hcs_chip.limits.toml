@@ -101,3 +101,9 @@ against = "pin"
 [[goal]]
 figure = "bench_sustained_mhits_per_s"
 min = 30.0
+
+# Outline at RTL freeze: 53% utilization of the frozen RTL's measured cell and macro area gives
+# a core 2,328.48 um square and a die 3,055 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 9333100
