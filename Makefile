@@ -227,6 +227,9 @@ scan-hold: $(LAYOUT_DIR)/3_cts.odb
 # The protocol models run outside CI, since they take several minutes.
 include model/model.mk
 
+# Hand-off views, reports and records, one include a subject
+include $(sort $(wildcard mk/*.mk))
+
 # SIGN-OFF
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
