@@ -192,6 +192,18 @@ package hcs_tests_pkg;
         plan_hit(l, 41, 51, 11, 5);
       end
       send_plan(frame + 32);
+
+      // A border walk that starts with the right side on an odd slot of the
+      // left region: the left column hit is the region's second, and a hit
+      // deeper in the left region shares a row with the right column's second
+      // hit. Every hit here is a cluster of its own.
+      for (int b = 0; b < 7; b++) begin
+        plan_hit(b % 6, 128 * b + 20, 50, b, 4);
+        plan_hit(b % 6, 128 * b + 127, 60, b, 5);
+        plan_hit(b % 6, 128 * b + 128, 40, b, 6);
+        plan_hit(b % 6, 128 * b + 128, 50, b, 7);
+      end
+      send_plan(frame + 40);
       drain_output();
 
       // thresholds out of order, equal, zero and at the field's top
@@ -325,6 +337,31 @@ package hcs_tests_pkg;
       expect_verdict(1, 801, VERDICT_ACCEPT);
       expect_verdict(2, 802, VERDICT_CLOSED);
       expect_verdict(3, 803, VERDICT_ACCEPT);
+      drain_output();
+
+      // A frame that closes while the drain is still busy with the one before
+      // it stays closed when the window is raised. Sixty single hits in frame
+      // B keep the drain busy past the raise, which lands in the frame in
+      // which B + 1 closes under a window of 5.
+      set_late_window(5);
+      frame = frame_hi(link_edge) + 8;
+      for (int l = 0; l < 5; l++)
+        for (int i = 0; i < 12; i++) plan_hit(l, 100 + 3 * i, 10 * l, i, 5 + l);
+      while (link_edge < frame_first_edge(frame - 5)) wait_edges(1);
+      spi_align(10);
+      closed = frame + 1;
+      if (link_edge + SPI_LEAD_CYCLES != frame_first_edge(frame + 7) + 10)
+        fail("bench: the window raise misses its frame phase");
+      fork
+        send_plan(frame);
+      join_none
+      queue_hit_at(5, 900, 300, 3, 9, closed, link_edge + SPI_LEAD_CYCLES + 4);
+      expected_n48 = link_edge + SPI_LEAD_CYCLES;
+      reg_write(REG_LATE_WINDOW, 6);
+      expected_n48 = -1;
+      wait_frame(frame + 9);
+      expect_verdict(5, 900, VERDICT_CLOSED);
+      drain_output();
 
       // random traffic with lateness all over the window
       set_generators(GEN_WORKLOAD, ALL_LINKS);
