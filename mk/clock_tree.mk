@@ -1,0 +1,33 @@
+# CLOCK TREE REPORT
+# Insertion delay, skew on the worst paths and the spread of each sink class, on the finished
+# layout with the finish stage's extracted parasitics, in one router session a corner.
+.PHONY: clock-tree-report
+
+CLOCK_TREE_DIR ?= $(LAYOUT_DIR)
+CLOCK_TREE_MODE ?= func
+CLOCK_TREE_CLOCKS ?=
+CLOCK_TREE_PATHS ?= 20
+CLOCK_TREE_NAME = $(if $(filter func,$(CLOCK_TREE_MODE)),,$(CLOCK_TREE_MODE)_)
+
+# The report reads a finished layout and must never start a flow stage, so the database and its
+# parasitics are checked for here rather than named as prerequisites.
+clock-tree-report:
+	@for file in $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/parasitics/final_slow.spef \
+	  $(LAYOUT_DIR)/parasitics/final_fast.spef; do \
+	  test -s $$file || { echo "clock-tree-report: no $$file, run the finish stage first"; exit 1; }; \
+	done
+	@mkdir -p $(CLOCK_TREE_DIR)/reports $(CLOCK_TREE_DIR)/logs
+	@status=0; \
+	for corner in slow fast; do \
+	  log=$(CLOCK_TREE_DIR)/logs/clock_tree_$(CLOCK_TREE_MODE)_$$corner.log; \
+	  report=$(CLOCK_TREE_DIR)/reports/clock_tree_$(CLOCK_TREE_NAME)$$corner.txt; \
+	  rm -f $$report; \
+	  CORNER=$$corner MODE='$(CLOCK_TREE_MODE)' CLOCKS='$(CLOCK_TREE_CLOCKS)' PATH_COUNT='$(CLOCK_TREE_PATHS)' \
+	    DATABASE='$(LAYOUT_DIR)/final.odb' SPEF="$(LAYOUT_DIR)/parasitics/final_$$corner.spef" \
+	    CLOCK_TREE_REPORT=$$report \
+	    $(call route,scripts/clock_tree_report.tcl,$$log) \
+	    || status=1; \
+	  grep -h -e '^FAIL' -e '^clock tree report: ' $$log \
+	    || { status=2; echo "clock-tree-report: the $$corner run ended without a verdict"; tail -n 5 $$log; }; \
+	done; \
+	exit $$status
