@@ -5,6 +5,7 @@ set_thread_count $thread_count
 set corner [setting CORNER slow]
 set mode [setting MODE func]
 set database [setting DATABASE $layout_dir/final.odb]
+set parasitics [setting PARASITICS extracted]
 set spef_file [setting SPEF $layout_dir/parasitics/final_$corner.spef]
 set path_count [setting PATH_COUNT 20]
 set wanted_clocks [setting CLOCKS ""]
@@ -23,7 +24,12 @@ if {$corner ni {slow fast}} {
 if {$mode ni $timing_modes} {
   fail "MODE is $mode, not one of $timing_modes"
 }
-foreach file [list $database $spef_file] {
+# Extracted parasitics are for the finished layout, and placement estimates for the earlier stages.
+if {$parasitics ni {extracted placement}} {
+  fail "PARASITICS is $parasitics, not extracted or placement"
+}
+set inputs [expr {$parasitics eq "extracted" ? [list $database $spef_file] : [list $database]}]
+foreach file $inputs {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -42,54 +48,63 @@ if {[catch {
   read_db $database
   set ::clock_tree_built 1
   read_sdc [file join [file dirname $sdc_file] $mode.sdc]
-  read_spef $spef_file
+  if {$parasitics eq "extracted"} {
+    read_spef $spef_file
+  } else {
+    set_wire_rc -signal -layers $signal_wire_layers
+    set_wire_rc -clock -layers $clock_wire_layers
+    estimate_parasitics -placement
+  }
 } message]} {
   puts "clock tree report: FAIL the layout could not be read: $message"
   exit 2
 }
 
-# The finish stage scales one extraction per corner through the SPEF's capacitance unit, so the
-# unit is printed with the report to show which scale was timed.
-set capacitance_unit "no *C_UNIT line"
-set spef [open $spef_file r]
-for {set line_number 0} {$line_number < 40 && [gets $spef line] >= 0} {incr line_number} {
-  if {[string match {\*C_UNIT *} $line]} {
-    set capacitance_unit $line
-    break
-  }
-}
-close $spef
-
 set problems {}
-
-# A SPEF of another database leaves nets without parasitics, which the timer would then estimate.
-# Only drivers of nets without loads, such as unused SRAM outputs, may stay unannotated.
-with_output_to_variable annotation {
-  report_parasitic_annotation -report_unannotated
-}
-set unannotated 0
-foreach line [split $annotation "\n"] {
-  set name [string map {\\ ""} [string trim $line]]
-  if {$name eq "" || [string match {Found *} $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    set pin [get_ports -quiet $name]
-  }
-  set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    incr unannotated
-  }
-}
-if {$unannotated > 0} {
-  lappend problems "$unannotated loaded nets have no parasitics from $spef_file"
-}
-
 set lines {}
 lappend lines "Clock tree of $database, mode $mode, corner $corner"
 lappend lines "database written [clock format [file mtime $database] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
-lappend lines "parasitics $spef_file ($capacitance_unit)"
+
+if {$parasitics eq "extracted"} {
+  # The finish stage scales one extraction per corner through the SPEF's capacitance unit, so the
+  # unit is printed with the report to show which scale was timed.
+  set capacitance_unit "no *C_UNIT line"
+  set spef [open $spef_file r]
+  for {set line_number 0} {$line_number < 40 && [gets $spef line] >= 0} {incr line_number} {
+    if {[string match {\*C_UNIT *} $line]} {
+      set capacitance_unit $line
+      break
+    }
+  }
+  close $spef
+  lappend lines "parasitics $spef_file ($capacitance_unit)"
+
+  # A SPEF of another database leaves nets without parasitics, which the timer would then estimate.
+  # Only drivers of nets without loads, such as unused SRAM outputs, may stay unannotated.
+  with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+  }
+  set unannotated 0
+  foreach line [split $annotation "\n"] {
+    set name [string map {\\ ""} [string trim $line]]
+    if {$name eq "" || [string match {Found *} $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr unannotated
+    }
+  }
+  if {$unannotated > 0} {
+    lappend problems "$unannotated loaded nets have no parasitics from $spef_file"
+  }
+} else {
+  lappend lines "parasitics estimated from the placement"
+}
 lappend lines "arrivals are the latest rise arrivals of the propagated clocks, with the constraints' derates"
 
 # CLOCKS
