@@ -172,6 +172,10 @@ $(LAYOUT_DIR)/2_place.v: $(LAYOUT_DIR)/2_place.odb scripts/write_netlist.tcl
 	DATABASE='$<' NETLIST_OUT='$@' $(call route,scripts/write_netlist.tcl,$(LAYOUT_DIR)/logs/place_netlist.log) \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/place_netlist.log; exit 1; }
 
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb scripts/write_netlist.tcl
+	DATABASE='$<' NETLIST_OUT='$@' $(call route,scripts/write_netlist.tcl,$(LAYOUT_DIR)/logs/final_netlist.log) \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/final_netlist.log; exit 1; }
+
 # LAYOUT CHECKS
 # Targets that the sign-off command does not measure: the hold cells' share of the cell area on the
 # routed layout, and the TopMetal2 spacing of the GDS. The drop estimate stands in while the
@@ -197,14 +201,15 @@ ir-drop: $(LAYOUT_DIR)/final.odb
 sram-slack: $(LAYOUT_DIR)/final.odb
 	DEF='$(LAYOUT_DIR)/final.def' SPEF='$(LAYOUT_DIR)/parasitics/final_slow.spef' LEF_FILES='$(LEF_FILES)' \
 	  LIBERTY_SLOW='$(LIBERTY_SLOW)' REPORT='$(LAYOUT_DIR)/reports/sram_slack.txt' \
-	  openroad -exit -no_splash scripts/sram_slack.tcl
+	  $(call route,scripts/sram_slack.tcl,$(LAYOUT_DIR)/logs/sram_slack.log); \
+	  status=$$?; grep -h '^sram_slack:' $(LAYOUT_DIR)/logs/sram_slack.log || status=2; exit $$status
 
 # OWN TESTS
 # Checks that the sign-off command does not make: the placed floorplan against its targets, scan
 # shift through every chain, a four-state run of the RTL, and the memory BIST on a netlist.
 TEST_DIR := build/tests
 
-.PHONY: floorplan-check scan-shift four-state bist-netlist scan-hold
+.PHONY: floorplan-check scan-shift scan-shift-final four-state bist-netlist bist-final scan-hold
 
 floorplan-check: $(LAYOUT_DIR)/2_place.odb
 	@mkdir -p $(LAYOUT_DIR)/logs
@@ -214,11 +219,17 @@ floorplan-check: $(LAYOUT_DIR)/2_place.odb
 scan-shift: $(LAYOUT_DIR)/2_place.v
 	SIMULATE='$(simulate)' tclsh tests/scan_shift/run.tcl $< $(LAYOUT_DIR)/reports/scan_chains.txt $(TEST_DIR)/scan_shift
 
+scan-shift-final: $(LAYOUT_DIR)/final.v
+	SIMULATE='$(simulate)' tclsh tests/scan_shift/run.tcl $< $(LAYOUT_DIR)/reports/scan_chains.txt $(TEST_DIR)/scan_shift_final
+
 four-state:
 	SIMULATE='$(simulate)' tclsh tests/four_state/run.tcl design.json $(TEST_DIR)/four_state
 
 bist-netlist: $(NETLIST)
 	SIMULATE='$(simulate)' tclsh tests/bist_netlist/run.tcl $< $(TEST_DIR)/bist_netlist
+
+bist-final: $(LAYOUT_DIR)/final.v
+	SIMULATE='$(simulate)' tclsh tests/bist_netlist/run.tcl $< $(TEST_DIR)/bist_final
 
 scan-hold: $(LAYOUT_DIR)/3_cts.odb
 	@DATABASE='$<' REPORTS_DIR='$(LAYOUT_DIR)/reports' $(call route,scripts/scan_hold.tcl,$(LAYOUT_DIR)/logs/scan_hold.log); \
@@ -237,12 +248,15 @@ bench:
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early
 
-# The whole run, then the checks that it does not make. Each runs even when an earlier one fails.
-SIGNOFF_OWN_TARGETS := scan-shift four-state bist-netlist floorplan-check sram-slack layout-checks
+# The whole run, then the checks that it does not make, on the chip as built: scan shift and BIST
+# run on the final netlist, after the tree, hold cells, repair and the finish ECO. Each runs even
+# when an earlier one fails. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_OWN_TARGETS := scan-shift-final four-state bist-final floorplan-check sram-slack layout-checks
+SIGNOFF_FLAGS ?=
 
 signoff: all
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	for target in $(SIGNOFF_OWN_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
 	done; \
