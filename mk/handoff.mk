@@ -1,0 +1,82 @@
+# HAND-OFF VIEWS
+# Views of the finished layout for the package, the board and the next level, each corner's timing
+# model and the timing reports written in a router session of their own.
+.PHONY: handoff timing-reports timing-excerpt pad-map
+
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift bist
+
+LIBERTY_TYP ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+HANDOFF_LIBERTY_slow = $(LIBERTY_SLOW)
+HANDOFF_LIBERTY_typ = $(LIBERTY_TYP)
+HANDOFF_LIBERTY_fast = $(LIBERTY_FAST)
+
+# The finish stage extracts once and writes the nominal SPEF, which serves the typical corner, and
+# copies with the capacitance 12% up for slow and 12% down for fast.
+HANDOFF_SPEF_slow = $(LAYOUT_DIR)/parasitics/final_slow.spef
+HANDOFF_SPEF_typ = $(LAYOUT_DIR)/parasitics/final.spef
+HANDOFF_SPEF_fast = $(LAYOUT_DIR)/parasitics/final_fast.spef
+
+# The commit that the layout was built from, named in the generated documents.
+LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/$(TOP).gds $(HANDOFF_DIR)/lef/$(TOP).lef \
+  $(HANDOFF_DIR)/netlist/$(TOP)_lvs.v $(HANDOFF_DIR)/netlist/$(TOP).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/liberty/$(TOP)_$(corner).lib $(HANDOFF_DIR)/spef/$(TOP)_$(corner).spef) \
+  $(HANDOFF_DIR)/liberty/README.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
+
+handoff: $(HANDOFF_DIR)/views.txt
+
+$(HANDOFF_DIR)/views.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(SDC_FILES) scripts/handoff_views.tcl \
+    scripts/handoff_timing_model.tcl scripts/handoff_notes.tcl scripts/timing_corner.tcl
+	rm -rf $(addprefix $(HANDOFF_DIR)/,gds lef netlist liberty spef sdc) $@
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds spef logs)
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/gds/$(TOP).gds
+	DATABASE='$(LAYOUT_DIR)/final.odb' HANDOFF_DIR='$(HANDOFF_DIR)' LIBERTY='$(LIBERTY_SLOW)' \
+	  $(call route,scripts/handoff_views.tcl,$(HANDOFF_DIR)/logs/views.log) \
+	  || { tail -n 20 $(HANDOFF_DIR)/logs/views.log; exit 1; }
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  DATABASE='$(LAYOUT_DIR)/final.odb' HANDOFF_DIR='$(HANDOFF_DIR)' CORNER=$(corner) \
+	  LIBERTY='$(HANDOFF_LIBERTY_$(corner))' SPEF='$(HANDOFF_SPEF_$(corner))' \
+	  $(call route,scripts/handoff_timing_model.tcl,$(HANDOFF_DIR)/logs/timing_model_$(corner).log) \
+	  || { tail -n 20 $(HANDOFF_DIR)/logs/timing_model_$(corner).log; exit 1; };)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SPEF_$(corner)) $(HANDOFF_DIR)/spef/$(TOP)_$(corner).spef &&) true
+	tclsh scripts/handoff_notes.tcl $(HANDOFF_DIR)/liberty $(TOP) $(HANDOFF_CORNERS)
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view was not written or is empty"; exit 1; }; \
+	done
+	@cmp -s $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/gds/$(TOP).gds || { echo "handoff: GDS copy differs"; exit 1; }
+	@printf '%12s  %s\n' bytes view > $@.new
+	@for view in $(HANDOFF_VIEWS); do printf '%12s  %s\n' $$(stat -c %s $$view) $$view; done >> $@.new
+	@mv $@.new $@
+	@cat $@
+
+# TIMING REPORTS
+# One report a mode and corner, each in a session with only that corner's views loaded.
+TIMING_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing/$(mode)_$(corner).rpt))
+
+timing-reports: $(TIMING_REPORTS)
+	@for report in $(TIMING_REPORTS); do printf '%s: %s\n' $$report "$$(sed -n '/^== Result/{n;n;p}' $$report)"; done
+
+$(HANDOFF_DIR)/timing/%.rpt: $(LAYOUT_DIR)/final.odb $(SDC_FILES) scripts/timing_reports.tcl scripts/timing_corner.tcl
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT='$@' DATABASE='$(LAYOUT_DIR)/final.odb' \
+	  LIBERTY='$(HANDOFF_LIBERTY_$(word 2,$(subst _, ,$*)))' SPEF='$(HANDOFF_SPEF_$(word 2,$(subst _, ,$*)))' \
+	  $(call route,scripts/timing_reports.tcl,$(HANDOFF_DIR)/logs/timing_$*.log) \
+	  || { tail -n 5 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
+
+# The committed excerpt of the reports, regenerated whenever the layout changes.
+timing-excerpt: $(TIMING_REPORTS) scripts/timing_excerpt.tcl
+	tclsh scripts/timing_excerpt.tcl runs/timing_reports.rst $(LAYOUT_COMMIT) $(TIMING_REPORTS)
+
+# PAD MAP
+pad-map: $(LAYOUT_DIR)/final.odb doc/plan.rst scripts/pad_map.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@DATABASE='$(LAYOUT_DIR)/final.odb' PLAN=doc/plan.rst PAD_MAP=doc/pad_map.rst LAYOUT_COMMIT='$(LAYOUT_COMMIT)' \
+	  $(call route,scripts/pad_map.tcl,$(HANDOFF_DIR)/logs/pad_map.log); \
+	  status=$$?; sed -n '/^pad map:/,$$p' $(HANDOFF_DIR)/logs/pad_map.log | grep -v '^\[' ; \
+	  grep -h '^Error' $(HANDOFF_DIR)/logs/pad_map.log; \
+	  grep -q '^pad map: .* written' $(HANDOFF_DIR)/logs/pad_map.log || status=2; exit $$status
