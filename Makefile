@@ -282,3 +282,14 @@ tool-versions:
 
 clean:
 	rm -rf build/synth $(LAYOUT_DIR) $(EQUIVALENCE_DIR) $(SIGNOFF_DIR)
+
+# LAYOUT PICTURE
+# The viewer draws offscreen. The committed picture in runs/ is this target's output on the
+# finished layout.
+.PHONY: picture
+
+picture: $(LAYOUT_DIR)/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(LAYOUT_DIR)/final.def' PICTURE_PNG='$(LAYOUT_DIR)/layout.png' \
+	  PICTURE_WIRES=1 openroad -exit -no_splash scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+	cp $(LAYOUT_DIR)/layout.png runs/layout.png
