@@ -1,0 +1,357 @@
+Himlung-HCS integration notes
+=============================
+
+Himlung-HCS is one flat level, ``hcs_chip``, on a 3,055 um square die in
+IHP SG13G2, with ten 512x32 SRAMs, about 51,000 standard cells and a ring
+of 78 pads on 80 pad sites. The pins, registers and resets are specified
+in the interface document (Himlung-HCS interface), and the floorplan is
+derived in the implementation plan (Himlung-HCS plan, sections Floorplan
+and RTL freeze).
+
+Unless another run is named, the layout figures come from the clean
+rebuild whose flow inputs are those of commit ``2797e7e``, with the
+netlist synthesized from the inputs of commit ``3f19369``.
+
+Die, core and seal ring
+-----------------------
+
+All coordinates are die coordinates in um, with the origin at the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Extent
+     - Source
+   * - Die
+     - (0, 0) to (3055, 3055)
+     - ``DIEAREA`` of the DEF, ``flow/settings.tcl``
+   * - Seal ring, metal stack
+     - 32.2 to 36.4 from each die edge
+     - the kit's ``sealring`` cell as ``flow/finish_gds.py`` places it,
+       read from the GDS
+   * - Seal ring, passivation ring
+     - 25.0 to 29.2 from each die edge
+     - as above
+   * - Bond pads (TopMetal2, 70 x 70)
+     - 63 to 140 from the die edge, opening 63 to 133
+     - ``flow/finish_gds.py``
+   * - Pad cells (180 deep) and corner cells
+     - 140 to 320 from the die edge
+     - ``flow/floorplan.tcl``
+   * - Core ring, VDD line (TopMetal2)
+     - 332.88 to 342.88 from the die edge
+     - ``SPECIALNETS`` of the DEF
+   * - Core ring, VSS line (TopMetal2)
+     - 347.88 to 357.88 from the die edge
+     - as above
+   * - Core
+     - (362.88, 362.88) to (2691.36, 2691.36), 2,328.48 square
+     - ``flow/settings.tcl``, DEF rows
+   * - Monitor keep-out
+     - (362.88, 2391.36) to (662.88, 2691.36)
+     - ``BLOCKAGES`` of the DEF
+
+The kit's seal ring cell spans the whole die, and its edge box is the die
+outline. ``flow/finish_gds.py`` sizes it to the die and keeps fill 4 um
+inside it.
+
+Package and pad map
+-------------------
+
+The chip is planned for an 80-lead QFN with 20 leads a side (Himlung-HCS
+plan, first section), one for each pad site. The pads stand at a pitch of
+120.75 um, 20 sites on each side between the corner cells. Two sites at the
+west end of the north side are reserved for the monitor and hold no pad.
+The bonding diagram is not part of this project.
+
+The pad map below is generated from the finished layout by ``make
+pad-map`` and checked there against the plan's pad table.
+
+.. include:: pad_map.rst
+
+Monitor keep-out
+----------------
+
+The north-west 300 x 300 um of the core, (362.88, 2391.36) to (662.88,
+2691.36), is kept free for a temperature and dose monitor that another
+group merges at tape-out. The flow keeps it empty as follows.
+
+* The floorplan (``flow/floorplan.tcl``) puts a hard placement blockage on
+  it and an obstruction on each of Metal1 to Metal5 and TopMetal1, and cuts
+  the cell rows back to its east edge, so no cell or filler cell can be
+  placed there and the router draws no signal wire there.
+* The grid builder stops the Metal5 and TopMetal1 straps at its edge, and
+  the cell rails end with the rows, so the keep-out holds no grid.
+* ``flow/finish_gds.py`` lays no fill in it, nor within 2 um of it, on any
+  layer.
+* The TopMetal2 core ring passes outside it, along the core's west and
+  north edges, as everywhere else.
+
+A query of the rebuilt layout's GDS found no shape on Activ, GatPoly or any
+metal from Metal1 to TopMetal2, drawn or fill, inside the keep-out.
+
+The two reserved sites are sites 1 and 2 of the north side, from the
+north-west corner cell (x 320 to 561.5). They hold five
+``sg13g2_Filler10000`` I/O fillers, from x 320 to 570, which carry the pad
+ring's supply rails across the gap by abutment as every I/O filler does.
+They have no bond pad. The monitor has no port in the netlist, so today no
+net leads to the keep-out or to these sites.
+
+A merge at tape-out must do the following.
+
+* Supply. The nearest supply is the TopMetal2 core ring beside the
+  keep-out's west and north edges (VSS 5 to 15 um outside the core, VDD 20
+  to 30 um outside it) and the cut ends of the Metal5 and TopMetal1 straps
+  at its east and south edges. The monitor's supply straps and vias to
+  these must be drawn in the merge, and the grid check and the static drop
+  analysis run again with the monitor's load.
+* Signals. Any monitor pin that leaves the chip needs a pad cell in one of
+  the reserved sites in place of the fillers, with a bond pad like those
+  of ``flow/finish_gds.py``, and a wire from the pad's core side into the
+  keep-out. Signal wires must stay on Metal1 to Metal5, which pass under
+  the TopMetal2 ring, since sign-off allows no signal above Metal5.
+* Fill. The monitor's layout must bring its own fill, including the 2 um
+  gap around the keep-out, because the density rules are checked over the
+  whole die.
+* Checks. DRC with the density rules, LVS with the monitor's netlist, and
+  the grid, routing and drop checks must be run again on the merged GDS.
+
+Supplies
+--------
+
+Each of the four rails has six pads. VDD and VSS supply the core (1.2 V
+at the typical corner) and IOVDD and IOVSS the pad ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - West
+     - South
+     - East
+     - North
+   * - VDD
+     - ``u_pad_vdd_west0``, ``u_pad_vdd_west1``
+     - ``u_pad_vdd_south0``
+     - ``u_pad_vdd_east0``
+     - ``u_pad_vdd_north0``, ``u_pad_vdd_north1``
+   * - VSS
+     - ``u_pad_vss_west0``
+     - ``u_pad_vss_south0``, ``u_pad_vss_south1``
+     - ``u_pad_vss_east0``
+     - ``u_pad_vss_north0``, ``u_pad_vss_north1``
+   * - IOVDD
+     - ``u_pad_iovdd_west0``
+     - ``u_pad_iovdd_south0``
+     - ``u_pad_iovdd_east0``, ``u_pad_iovdd_east1``
+     - ``u_pad_iovdd_north0``, ``u_pad_iovdd_north1``
+   * - IOVSS
+     - ``u_pad_iovss_west0``
+     - ``u_pad_iovss_south0``
+     - ``u_pad_iovss_east0``
+     - ``u_pad_iovss_north0``, ``u_pad_iovss_north1``,
+       ``u_pad_iovss_north2``
+
+The pads join their neighbours' supply rails by abutment. The core grid
+(``flow/pdn.tcl``) is built as follows.
+
+* A core ring on TopMetal2 of two lines 10 um wide and 5 um apart, 5 um
+  outside the core, VSS inside and VDD outside.
+* VDD reaches the ring only at the six VDD pads, through TopMetal2 straps
+  30 um wide. VSS leaves the inner line on TopMetal1 straps 10 um wide, under
+  the VDD line, to the VSS rail of every pad (78 pads).
+* Cell rails on Metal1, 0.44 um wide, along the rows.
+* Horizontal Metal5 straps 2 um wide at a pitch of 98.28 um, each centred
+  between two cell rails.
+* Vertical TopMetal1 straps 5 um wide, in VDD and VSS pairs 20 um apart at
+  a pitch of 100.8 um, with one pair centred in the gap between the SRAM
+  columns.
+* Over each SRAM, Metal5 straps 2 um wide at a pitch of 24 um join its
+  vertical Metal4 supply stripes to the TopMetal1 straps.
+
+The last whole sign-off run (run record Whole sign-off run on the rebuilt
+layout, layout of commit ``34a4152``) measured the static drop at the power
+of the bench's workload run, fed at supply pins on the bars of the supply
+pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Limit
+   * - VDD
+     - 0.537% (6.45 mV)
+     - 2.5%
+   * - VSS
+     - 0.365% (4.38 mV)
+     - 2.5%
+
+The power on that run was 63.78 mW, on the run ``test=workload,seed=1``
+in mode func at the corner ``typ_1p20V_25C``. The VSS figure is quoted in
+the run record Static IR drop, section Sign-off. These figures will be
+replaced by those of the closure run.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Note
+   * - ``clk_core``
+     - 120.24 MHz (8.316 ns)
+     - core clock, and the scan clock at 25 MHz in test mode
+   * - ``clk_link``
+     - 40.08 MHz (24.95 ns)
+     - bunch-crossing clock, asynchronous to the core
+   * - ``spi_sclk``
+     - up to 10 MHz
+     - SPI mode 0, stopped and low between transactions
+   * - ``out_clk`` (output)
+     - 60.12 MHz
+     - ``clk_core`` divided by two, forwarded with the output bus
+
+The board must bring the chip up in this order (Himlung-HCS interface,
+sections Resets and Registers).
+
+1. Hold ``rst_n`` low, ``spi_cs_n`` high and ``spi_sclk`` low, with
+   ``test_mode`` and ``scan_en`` low.
+2. Start ``clk_core`` and ``clk_link``, and keep ``rst_n`` low for at least
+   100 ns with both running.
+3. Release ``rst_n`` while ``spi_cs_n`` is high. The SPI domain leaves
+   reset at once, without a synchronizer, so ``rst_n`` must never rise
+   during a transaction. The core and link domains leave reset two of their
+   own clock cycles after the release, and ``out_clk`` starts.
+4. Start the first SPI transaction no sooner than 100 ns after the
+   release. ``spi_cs_n`` must stay high for at least 100 ns between
+   transactions, and ``spi_sclk`` must be low when it falls.
+5. After reset every link is disabled. To align the bunch-crossing counter,
+   write ``CTRL`` with ``core_reset`` set and the links disabled, write
+   ``BX_OFFSET``, then write 1 to ``COMMAND[0]``. The counter is loaded
+   within eight link cycles. The memory BIST, if wanted, runs in the same
+   state (Himlung-HCS test modes, section Memory BIST).
+6. Write ``CTRL`` with ``core_reset`` clear and the wanted links enabled.
+   Each sensor must leave an idle slot after its link is enabled.
+
+A soft reset bit (``CTRL.core_reset`` or ``CTRL.link_reset``) must be held
+for at least 1 us.
+
+Board budgets
+-------------
+
+The constraints (``constraints/``) encode these budgets at the pins. Every
+input is driven through a ``sg13g2_buf_4`` and every output loaded with
+10 pF. Cell and net delays take a derate of 5% late and early.
+
+Link inputs, system-synchronous to ``clk_link`` at its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Input delay, minimum
+     - Input delay, maximum
+     - Clock uncertainty, setup and hold
+   * - ``link0_data[3:0]`` to ``link5_data[3:0]``, ``link0_strobe`` to
+       ``link5_strobe``
+     - 2.0 ns
+     - 13.0 ns
+     - 0.5 ns and 0.05 ns
+
+Output bus, against the rising edge of ``out_clk`` at its own pin. Beats
+change on the core edge on which ``out_clk`` falls, so the hold check is
+moved back by one core period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Receiver setup (output delay, maximum)
+     - Receiver hold (output delay, minimum)
+     - Clock uncertainty, setup and hold
+   * - ``out_data[11:0]``, ``out_valid``
+     - 3.0 ns
+     - 1.5 ns (-1.5 ns)
+     - 0.25 ns and 0.05 ns
+
+SPI, against ``spi_sclk`` (100 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Delay, minimum
+     - Delay, maximum
+     - Clock uncertainty, setup and hold
+   * - ``spi_mosi``, ``spi_cs_n`` (input)
+     - 0 ns
+     - 45.0 ns
+     - 2.0 ns and 0.05 ns
+   * - ``spi_miso`` (output)
+     - 0 ns
+     - 45.0 ns
+     - 2.0 ns and 0.05 ns
+
+Asynchronous pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Budget
+   * - ``out_busy``
+     - at most one core period (8.316 ns) from its register to the pin,
+       no hold relation; the board takes it through its own synchronizer
+   * - ``rst_n``
+     - at most one core period from the pin to every load, no hold check;
+       its release is left to the reset synchronizers
+   * - ``test_mode``, ``scan_en``
+     - held low by case analysis in func and bist, high in shift
+
+The tester's budgets for scan shift are given in the test note
+(Himlung-HCS test modes, section Shift timing).
+
+What was run and what was not
+-----------------------------
+
+The last whole sign-off run, on the layout of commit ``34a4152`` (run
+record Whole sign-off run on the rebuilt layout), met timing in every mode
+and corner and passed DRC with the density rules, LVS, the grid and routing
+checks, with power and drop within their limits. As a whole it failed, on
+pending rows with nothing left under them, a coverage exclusion since
+corrected, and the record check. These parts were left out or are limited.
+
+* The kit's extra DRC rules were not run. The sign-off configuration sets
+  ``[decks] extra_rules = false``, as a release does above 10,000 cells,
+  because those rules run on one core for well over an hour on this die.
+* LVS compares the SRAMs, pads and filler cells as black boxes, at their
+  pins. Their insides are the kit's and are not checked here.
+* Fill is not in the extracted timing. ``flow/finish.tcl`` places the
+  filler cells, writes the DEF and extracts the parasitics from it, and
+  only then does ``flow/finish_gds.py`` draw the metal, Activ and GatPoly
+  fill into the GDS. Sign-off reads the layout for extraction from the same
+  DEF, so neither extraction sees the fill's capacitance.
+* Antenna ratios are checked by the router on the nets it sees. Nets that
+  continue into the SRAMs are checked only up to the macro pins.
+* The scan capture cycle is not a timed mode (Himlung-HCS test modes,
+  section Shift timing).
+
+Open items
+----------
+
+These stand open in the README's status and in the pending list of
+sign-off today.
+
+* The chip is not signed off. Its record (``runs/signoff.csv``) is written
+  only by a whole sign-off run with ``--record`` whose other checks pass.
+* The drop and power figures above are those of the last whole run, on the
+  layout of ``34a4152``. The closure run will replace them.
+* The kit's extra DRC rules have not been run.
+* The monitor is merged at tape-out, with the supply, pads, fill and
+  checks listed above.
+* No scan capture patterns exist yet.
