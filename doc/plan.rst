@@ -12,7 +12,8 @@ This note gives the structure, the clocks, the floorplan and the budgets
 behind them.
 
 The chip is built in IHP SG13G2 as one flat level, ``hcs_chip``, with about
-32,000 standard cells, ten two-port 512x32 SRAMs
+32,000 standard cells in the specification's estimate (51,397 from
+synthesis, see Floorplan), ten two-port 512x32 SRAMs
 (``RM_IHPSG13_2P_512x32_c2_bm_bist``) and 80 pads in a 20-a-side QFN. At
 this size a flat layout is quick, and a hardened partition would add
 abstracts, boundary budgets and a split IR-drop budget with nothing reused.
@@ -135,8 +136,9 @@ meets the rate. The region units take one hit a cycle. The output carries
 words, which is 75% of it. A 32-word output FIFO absorbs bursts.
 
 ``SORT_WIDTH`` is set within 4 to 16 to bring the chip nearest 32,000
-cells. The cell counts at each width, and the chosen width, are recorded
-under runs/.
+cells, the estimate of the requirements. Of the widths 4, 8 and 16, width 4
+is the setting nearest 32,000, and it is the RTL's default (run record
+Sorting network width).
 
 Fixed latencies
 ---------------
@@ -234,9 +236,10 @@ an 8.316 ns cycle against the required 420 ps, so every read data bit goes
 straight into a capture register placed at the pins. The inputs need 0.9 to
 1.1 ns of hold at the slow corner (``A_DIN`` the most) and about 0.4 ns at
 the fast corner. The macros' clock pins are balanced with the register
-tree, and we budget one delay cell on each of the roughly 1,000 used
-address and data inputs, about 2,000 cells or 4% of cell area, against the
-8% limit for hold buffers.
+tree. We first budgeted for delay cells on the roughly 1,000 used address
+and data inputs, about 2,000 cells or 4% of cell area, against the 8% limit
+for hold buffers. The routed layout has 1,331 hold cells, 1.45% of its cell
+area (see Floorplan).
 
 Pads
 ----
@@ -266,13 +269,136 @@ Floorplan
 ---------
 
 Utilization is standard cell and macro area over the whole core area, the
-keep-out included, without fill, decap or I/O cells. The first estimate of
-cell area is 0.84 mm2 (about 7,700 scan flops at 64 um2 and 24,000 other
-cells at 10 um2, plus 15% for the clock tree and repair). With 1.51 mm2 of
-macros at 53% the core is about 2,110 um square and the die about 2.65 mm.
-The die is set by the core, since 20 pads a side need only 1,960 um. The
-floorplan script sizes the core from the synthesized area, and the side
-is fixed at RTL freeze from the measured area.
+keep-out included, without fill, decap or I/O cells. The die is set by the
+core, since 20 pads a side need only 1,960 um.
+
+We first sized the chip from an estimate: about 7,700 scan flops at 64 um2
+and 24,000 other cells at 10 um2, plus 15% for the clock tree and repair,
+0.84 mm2 of cells. With 1.51 mm2 of macros at 53% that gave a core of about
+2,110 um and a die of about 2.65 mm. The frozen RTL is larger, and the
+outline is now fixed from its measured area (see RTL freeze). The table
+gives each first estimate beside the figure that replaced it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First estimate
+     - Now
+     - Source of the figure
+     - Why the estimate was off
+   * - Flip-flops
+     - 7,700
+     - 12,195
+     - synthesis, netlist of ``3f19369``
+     - The estimate came before the units were written. The clusterer
+       (4,599, of which 3,854 in its eight region units of 16 hit slots),
+       the output framer with its 32-word FIFO (1,218) and the six link
+       receivers and FIFOs (2,418) alone hold 8,235 (table below).
+   * - Other standard cells
+     - 24,000
+     - 39,202 (292 clock gates, 2,517 buffers, 8,922 inverters)
+     - as above
+     - They grew with the registers that they write and read. The
+       register file, for example, has 4,599 other cells for 1,065 flops.
+   * - Cells in all
+     - about 32,000, the specification's estimate
+     - 51,397 at ``SORT_WIDTH`` 4
+     - as above
+     - the two rows above
+   * - Cell area after scan, tree and repair
+     - 0.84 mm2
+     - 1.37 mm2 estimated from the netlist, 1.32 mm2 on the routed layout
+       (1,317,931 um2)
+     - floorplan log and ``make hold-buffer-area``, layout of ``2797e7e``
+     - More cells. The scan flop (63.5 um2) and other cell (9.2 um2)
+       areas were close, but the floorplan also counts a tie cell for each
+       of 11,938 tied inputs (0.09 mm2).
+   * - Core
+     - about 2,110 um square
+     - 2,328.48 um square, fixed
+     - RTL freeze
+     - the cell area
+   * - Die
+     - about 2.65 mm square
+     - 3,055 um square, fixed
+     - RTL freeze
+     - the core, with 362.88 um to the die's edge on each side
+   * - Scan chain length
+     - about 960 flops
+     - 1,524 to 1,525 flops in each of 8 chains, 2 lockup latches
+     - stitch report, layout of ``2797e7e``
+     - the flip-flop count
+   * - Hold cells
+     - about 2,000 cells, 4% of cell area
+     - 1,331 cells, 19,155 um2, 1.45% of cell area
+     - ``make hold-buffer-area``, run record Frozen RTL to GDS and the
+       whole sign-off run, and the same on the layout of ``2797e7e``
+     - Repair needed fewer cells than budgeted, on a cell area 1.6 times
+       the estimate.
+
+The flip-flops and cells of each unit come from ``make unit-size`` on the
+netlist of ``3f19369`` (run record Cells per unit). Flip-flops keep their
+names from the RTL. A cell that synthesis named by a number counts in the
+one unit that its output reaches, and 2,760 cells (5.4%) that reach several
+units are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells
+   * - Clusterer (``u_cluster_tree``), of which 8 region units of 16 hit
+       slots
+     - 4,599, of which 3,854
+     - 16,488, of which 5,578
+   * - Link receivers and FIFOs (6 x ``gen_link``)
+     - 2,418
+     - 7,790
+   * - Register file (``u_csr``)
+     - 1,065
+     - 5,664
+   * - Output framer (``u_out_framer``)
+     - 1,218
+     - 5,616
+   * - Run former with the sorting network (``u_run_former``)
+     - 572
+     - 3,405
+   * - Merge engine (``u_merge_engine``)
+     - 568
+     - 3,107
+   * - Hit router (``u_hit_router``)
+     - 293
+     - 2,828
+   * - FIFO ahead of the clusterer (``u_sorted_fifo``)
+     - 538
+     - 1,923
+   * - Frame banks (8 x ``gen_bank``)
+     - 672
+     - 688
+   * - Sort buffers (2 x ``gen_sort_buffer``)
+     - 64
+     - 160
+   * - Memory BIST (``u_mbist``)
+     - 29
+     - 455
+   * - SPI slave (``u_spi_slave``)
+     - 82
+     - 273
+   * - Frame clock (``u_frame_timer``)
+     - 71
+     - 132
+   * - Clocks and resets (``u_clk_rst``) and the core's own level
+     - 6
+     - 108
+   * - Shared by several units, 2,231 of them reaching both the six link
+       units and the hit router
+     - 0
+     - 2,760
+   * - Total
+     - 12,195
+     - 51,397
 
 The macros form a block in the south-west corner of the core: two columns of
 685.5 um with an 80 um gap and five rows. Rows 1 and 2 face channel A, rows
@@ -310,7 +436,9 @@ Test
 ----
 
 Scan uses eight chains, stitched by location after a first global
-placement, each within 10 flops of the others (about 960 flops each).
+placement, each within 10 flops of the others. We first expected about 960
+flops a chain. The layout has 1,524 or 1,525 in each, with two lockup
+latches (see Floorplan).
 Chain k enters on ``link(k mod 6)_data[k div 6]`` and leaves on
 ``out_data[k]``. With ``test_mode`` high, the clock muxes put every register
 on ``clk_core``, the reset synchronizers are bypassed, clock gates are
