@@ -31,11 +31,13 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/$(TOP).gds $(HANDOFF_DIR)/lef/$(TOP).lef \
 handoff: $(HANDOFF_DIR)/views.txt
 
 $(HANDOFF_DIR)/views.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(SDC_FILES) scripts/handoff_views.tcl \
-    scripts/handoff_timing_model.tcl scripts/handoff_notes.tcl scripts/timing_corner.tcl
+    scripts/handoff_bond_pads.py scripts/handoff_timing_model.tcl scripts/handoff_notes.tcl scripts/timing_corner.tcl
 	rm -rf $(addprefix $(HANDOFF_DIR)/,gds lef netlist liberty spef sdc) $@
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds spef logs)
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/gds/$(TOP).gds
+	$${PYTHON_EXE:-python3} scripts/handoff_bond_pads.py $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/bond_pads.txt
 	DATABASE='$(LAYOUT_DIR)/final.odb' HANDOFF_DIR='$(HANDOFF_DIR)' LIBERTY='$(LIBERTY_SLOW)' \
+	  BOND_PADS='$(HANDOFF_DIR)/bond_pads.txt' \
 	  $(call route,scripts/handoff_views.tcl,$(HANDOFF_DIR)/logs/views.log) \
 	  || { tail -n 20 $(HANDOFF_DIR)/logs/views.log; exit 1; }
 	$(foreach corner,$(HANDOFF_CORNERS),\
@@ -73,9 +75,10 @@ timing-excerpt: $(TIMING_REPORTS) scripts/timing_excerpt.tcl
 	tclsh scripts/timing_excerpt.tcl runs/timing_reports.rst $(LAYOUT_COMMIT) $(TIMING_REPORTS)
 
 # PAD MAP
-pad-map: $(LAYOUT_DIR)/final.odb doc/plan.rst scripts/pad_map.tcl
+pad-map: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds doc/plan.rst scripts/pad_map.tcl scripts/handoff_bond_pads.py
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@DATABASE='$(LAYOUT_DIR)/final.odb' PLAN=doc/plan.rst PAD_MAP=doc/pad_map.rst LAYOUT_COMMIT='$(LAYOUT_COMMIT)' \
+	$${PYTHON_EXE:-python3} scripts/handoff_bond_pads.py $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/bond_pads.txt
+	@DATABASE='$(LAYOUT_DIR)/final.odb' BOND_PADS='$(HANDOFF_DIR)/bond_pads.txt' PLAN=doc/plan.rst PAD_MAP=doc/pad_map.rst LAYOUT_COMMIT='$(LAYOUT_COMMIT)' \
 	  $(call route,scripts/pad_map.tcl,$(HANDOFF_DIR)/logs/pad_map.log); \
 	  status=$$?; sed -n '/^pad map:/,$$p' $(HANDOFF_DIR)/logs/pad_map.log | grep -v '^\[' ; \
 	  grep -h '^Error' $(HANDOFF_DIR)/logs/pad_map.log; \

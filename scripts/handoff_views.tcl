@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-foreach name {DATABASE HANDOFF_DIR LIBERTY} {
+foreach name {DATABASE HANDOFF_DIR LIBERTY BOND_PADS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -61,11 +61,22 @@ foreach mode $timing_modes {
 }
 
 # PINS ON THE BOND PADS
-# The database ends at the pad bars. The bond pads are drawn into the GDS by the finish stage, a
-# square of bond_pad_size outside each pad cell's edge beyond bond_pad_exit, so the abstract takes
-# that square on TopMetal2 as the pin of the pad's port or supply net.
+# The database ends at the pad bars, and the bond pads are drawn only into the GDS by the finish
+# stage, a square of bond_pad_size outside each pad cell's edge beyond bond_pad_exit. The abstract
+# takes the passivation opening of the GDS nearest that place as the TopMetal2 pin of the pad's net.
+set openings {}
+set listing [open $::env(BOND_PADS)]
+while {[gets $listing line] >= 0} {
+  if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} {
+    error "cannot read the bond pad line '$line' of $::env(BOND_PADS)"
+  }
+  lappend openings [lmap value $line {expr {round($value * $dbu)}}]
+}
+close $listing
+
 set top_metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
 set pad_pins [dict create]
+set used_openings {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match sg13g2_IOPad* [$master getName]]} {
@@ -80,13 +91,25 @@ foreach inst [$block getInsts] {
     }
     set net_name [[$iterm getNet] getName]
   }
-  set half_width [expr {[$master getWidth] / 2}]
-  set half_pad [expr {round($bond_pad_size * $dbu / 2)}]
-  set inner [expr {-round($bond_pad_exit * $dbu)}]
-  set outer [expr {$inner - round($bond_pad_size * $dbu)}]
-  set box [odb::Rect [expr {$half_width - $half_pad}] $outer [expr {$half_width + $half_pad}] $inner]
-  [$inst getTransform] apply $box
-  dict lappend pad_pins $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set point_x [expr {[$master getWidth] / 2}]
+  set point_y [expr {-round(($bond_pad_exit + $bond_pad_size / 2) * $dbu)}]
+  set point [odb::Rect $point_x $point_y $point_x $point_y]
+  [$inst getTransform] apply $point
+  set matches {}
+  foreach opening $openings {
+    lassign $opening x1 y1 x2 y2
+    if {hypot(($x1 + $x2) / 2.0 - [$point xMin], ($y1 + $y2) / 2.0 - [$point yMin]) < $bond_pad_size * $dbu / 4} {
+      lappend matches $opening
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "pad [$inst getName] has [llength $matches] bond pads in the GDS near its edge"
+  }
+  lappend used_openings [lindex $matches 0]
+  dict lappend pad_pins $net_name [lindex $matches 0]
+}
+if {[llength [lsort -unique $used_openings]] != [llength $openings]} {
+  error "the GDS has [llength $openings] bond pads for [llength [lsort -unique $used_openings]] pads"
 }
 
 dict for {net_name boxes} $pad_pins {

@@ -1,7 +1,7 @@
 # Pad map of the final layout, checked against the pad table of the implementation plan.
 source flow/settings.tcl
 
-foreach name {DATABASE PLAN PAD_MAP LAYOUT_COMMIT} {
+foreach name {DATABASE BOND_PADS PLAN PAD_MAP LAYOUT_COMMIT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -49,6 +49,20 @@ proc span_along {side box} {
   return [list [microns [$box xMin]] [microns [$box xMax]]]
 }
 
+# BOND PADS
+# The bond pads exist only in the GDS, so their passivation openings are read from a listing of it.
+set openings {}
+set listing [open $::env(BOND_PADS)]
+while {[gets $listing line] >= 0} {
+  if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} {
+    error "cannot read the bond pad line '$line' of $::env(BOND_PADS)"
+  }
+  lappend openings $line
+}
+close $listing
+set used_openings {}
+set largest_offset 0.0
+
 set pads [dict create]
 set fillers {}
 foreach inst [$block getInsts] {
@@ -92,13 +106,34 @@ foreach inst [$block getInsts] {
     set direction [string tolower [$bterm getIoType]]
   }
 
-  # The finish stage draws the bond pad outside the cell's outer edge, beyond bond_pad_exit.
+  # The finish stage draws the bond pad outside the cell's outer edge, beyond bond_pad_exit, so the
+  # opening nearest that place within a quarter of the pad's size is this pad's.
   set point_x [expr {[$master getWidth] / 2}]
   set point_y [expr {-round(($bond_pad_exit + $bond_pad_size / 2) * $dbu)}]
   set point [odb::Rect $point_x $point_y $point_x $point_y]
   [$inst getTransform] apply $point
+  set expected_x [microns [$point xMin]]
+  set expected_y [microns [$point yMin]]
+  set matches {}
+  foreach opening $openings {
+    lassign $opening x1 y1 x2 y2
+    set distance [expr {hypot(($x1 + $x2) / 2 - $expected_x, ($y1 + $y2) / 2 - $expected_y)}]
+    if {$distance < $bond_pad_size / 4} {
+      lappend matches [list $distance $opening]
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "pad [$inst getName] has [llength $matches] bond pads in the GDS near [format {%.3f %.3f} $expected_x $expected_y]"
+  }
+  lassign [lindex $matches 0] distance opening
+  lappend used_openings $opening
+  set largest_offset [expr {max($largest_offset, $distance)}]
+  lassign $opening x1 y1 x2 y2
   dict set pads $side $site [dict create instance [$inst getName] master $master_name signal $signal \
-    direction $direction x [microns [$point xMin]] y [microns [$point yMin]]]
+    direction $direction x [expr {($x1 + $x2) / 2}] y [expr {($y1 + $y2) / 2}]]
+}
+if {[llength [lsort -unique $used_openings]] != [llength $openings]} {
+  error "the GDS has [llength $openings] bond pads for [llength [lsort -unique $used_openings]] pads"
 }
 
 # The layout's sites, side by side: a pad, or the I/O fillers that stand in an empty site.
@@ -319,8 +354,9 @@ puts $output ""
 puts $output "The table lists the [expr {[llength $sides] * $pad_slots}] pad sites of the final layout of commit\
 ``$::env(LAYOUT_COMMIT)``. Sites are counted from the south-west corner on the west and south sides,\
 from the south-east corner on the east side and from the north-west corner on the north side. A bond\
-pad centre is the centre of the [format %g $bond_pad_size] um passivation opening in die coordinates, with the\
-origin at the die's south-west corner. The table agrees with the pad table of the implementation plan\
+pad centre is the centre of its passivation opening in the final GDS, in die coordinates with the\
+origin at the die's south-west corner. The openings stand [format %g $bond_pad_exit] um beyond the pad cells' outer\
+edges, and each centre lies within [format %.2f $largest_offset] um of its pad cell's centre line. The table agrees with the pad table of the implementation plan\
 site by site (Himlung-HCS plan, section Pads)."
 puts $output ""
 set reserved_text [join [lmap {side numbers} $reserved_sites {string cat "$side side, sites [join $numbers { and }]"}] "; "]
