@@ -306,10 +306,11 @@ Asynchronous pins:
      - Budget
    * - ``out_busy``
      - at most one core period (8.316 ns) from its register to the pin,
-       no hold relation; the board takes it through its own synchronizer
+       with no hold relation, since the board takes it through its own
+       synchronizer
    * - ``rst_n``
-     - at most one core period from the pin to every load, no hold check;
-       its release is left to the reset synchronizers
+     - at most one core period from the pin to every load, with no hold
+       check, since its release is left to the reset synchronizers
    * - ``test_mode``, ``scan_en``
      - held low by case analysis in func and bist, high in shift
 

@@ -290,9 +290,9 @@ flag, seven address bits, eight turnaround bits and 32 data bits, most
 significant first. ``test_mode`` and ``scan_en`` stay low, since test mode
 holds the BIST ports' enables low too.
 
-1. Write ``CTRL`` = 0x0000_0100: every link disabled and the core held in
-   reset. The specification accepts ``BIST_START`` only in this state, and
-   ``core_reset`` must be held for at least 1 us.
+1. Write ``CTRL`` = 0x0000_0100, which disables every link and holds the
+   core in reset. The specification accepts ``BIST_START`` only in this
+   state, and ``core_reset`` must be held for at least 1 us.
 2. Write ``BIST_INVERT`` = 0 for a production test.
 3. Write ``COMMAND`` = 0x0000_0002. If a link is enabled or ``core_reset``
    is clear the command is refused and ``STATUS[2]`` is set.
