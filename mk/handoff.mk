@@ -1,6 +1,4 @@
 # HAND-OFF VIEWS
-# Views of the finished layout for the package, the board and the next level, each corner's timing
-# model and the timing reports written in a router session of their own.
 .PHONY: handoff timing-reports timing-excerpt pad-map
 
 HANDOFF_DIR := build/handoff

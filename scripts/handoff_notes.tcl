@@ -1,4 +1,4 @@
-# Notes beside the chip's timing models, counted from the models themselves.
+# INPUTS
 lassign $argv liberty_dir design_top
 set corners [lrange $argv 2 end]
 set corner_names {slow {1.08 V, 125 C} typ {1.20 V, 25 C} fast {1.32 V, -40 C}}

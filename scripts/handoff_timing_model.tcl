@@ -1,4 +1,4 @@
-# The chip's ports as one Liberty cell at one corner, in mode func.
+# INPUTS
 foreach name {HANDOFF_DIR CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"

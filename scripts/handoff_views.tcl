@@ -1,5 +1,4 @@
-# Corner-free views of the finished layout: the abstract with its pins on the bond pads, the
-# netlists for LVS and simulation, and each mode's constraints as the timer reads them.
+# INPUTS
 source flow/settings.tcl
 set_thread_count $thread_count
 

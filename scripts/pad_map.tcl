@@ -1,4 +1,4 @@
-# Pad map of the final layout, checked against the pad table of the implementation plan.
+# INPUTS
 source flow/settings.tcl
 
 foreach name {DATABASE BOND_PADS PLAN PAD_MAP LAYOUT_COMMIT} {

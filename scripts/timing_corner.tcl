@@ -1,6 +1,4 @@
-# The finished layout at one corner, with one mode's constraints and that corner's parasitics.
-# Each corner is read in a session of its own, because with several corners loaded the timer
-# takes a divided clock's latency from the slow corner at the fast one too.
+# INPUTS
 source flow/settings.tcl
 set_thread_count $thread_count
 
@@ -20,6 +18,8 @@ foreach input [concat $corner_libs [list $::env(DATABASE) $spef_file $mode_sdc]]
 }
 
 # CELLS AND LAYOUT
+# Only this corner's Liberty files are read. With several corners loaded, the timer takes a divided
+# clock's latency from the slow corner at the fast one too, which hides hold misses.
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef

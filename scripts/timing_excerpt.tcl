@@ -1,4 +1,4 @@
-# Excerpt of the hand-off timing reports for runs/, from the reports of make timing-reports.
+# INPUTS
 lassign $argv output layout_commit
 set reports [lrange $argv 2 end]
 if {[llength $reports] == 0} {

@@ -1,4 +1,4 @@
-# Hand-off timing report of one mode at one corner on the finished layout.
+# INPUTS
 foreach name {MODE REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
