@@ -7,6 +7,8 @@ CLOCK_TREE_DIR ?= $(LAYOUT_DIR)
 CLOCK_TREE_MODE ?= func
 CLOCK_TREE_CLOCKS ?=
 CLOCK_TREE_PATHS ?= 20
+# A file of paths to follow, one a line: launch instance and endpoint pin, joined by a comma.
+CLOCK_TREE_NAMED_PATHS ?=
 CLOCK_TREE_NAME = $(if $(filter func,$(CLOCK_TREE_MODE)),,$(CLOCK_TREE_MODE)_)
 
 # The report reads a finished layout and must never start a flow stage, so the database and its
@@ -24,7 +26,7 @@ clock-tree-report:
 	  rm -f $$report; \
 	  CORNER=$$corner MODE='$(CLOCK_TREE_MODE)' CLOCKS='$(CLOCK_TREE_CLOCKS)' PATH_COUNT='$(CLOCK_TREE_PATHS)' \
 	    DATABASE='$(LAYOUT_DIR)/final.odb' SPEF="$(LAYOUT_DIR)/parasitics/final_$$corner.spef" \
-	    CLOCK_TREE_REPORT=$$report \
+	    CLOCK_TREE_REPORT=$$report NAMED_PATHS="$(if $(CLOCK_TREE_NAMED_PATHS),$$(cat $(CLOCK_TREE_NAMED_PATHS)))" \
 	    $(call route,scripts/clock_tree_report.tcl,$$log) \
 	    || status=1; \
 	  grep -h -e '^FAIL' -e '^clock tree report: ' $$log \

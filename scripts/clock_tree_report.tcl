@@ -7,6 +7,8 @@ set mode [setting MODE func]
 set database [setting DATABASE $layout_dir/final.odb]
 set parasitics [setting PARASITICS extracted]
 set spef_file [setting SPEF $layout_dir/parasitics/final_$corner.spef]
+set clock_wire_rc [setting CLOCK_WIRE_RC ""] ;# kohm and pF per um, in place of the layers' own
+set named_paths [setting NAMED_PATHS ""] ;# launch instance and endpoint pin, joined by a comma
 set path_count [setting PATH_COUNT 20]
 set wanted_clocks [setting CLOCKS ""]
 set report_name [expr {$mode eq "func" ? "clock_tree_$corner.txt" : "clock_tree_${mode}_$corner.txt"}]
@@ -52,7 +54,11 @@ if {[catch {
     read_spef $spef_file
   } else {
     set_wire_rc -signal -layers $signal_wire_layers
-    set_wire_rc -clock -layers $clock_wire_layers
+    if {$clock_wire_rc eq ""} {
+      set_wire_rc -clock -layers $clock_wire_layers
+    } else {
+      set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+    }
     estimate_parasitics -placement
   }
 } message]} {
@@ -102,8 +108,10 @@ if {$parasitics eq "extracted"} {
   if {$unannotated > 0} {
     lappend problems "$unannotated loaded nets have no parasitics from $spef_file"
   }
-} else {
+} elseif {$clock_wire_rc eq ""} {
   lappend lines "parasitics estimated from the placement"
+} else {
+  lappend lines "parasitics estimated from the placement, clock wires at $clock_wire_rc kohm and pF per um"
 }
 lappend lines "arrivals are the latest rise arrivals of the propagated clocks, with the constraints' derates"
 
@@ -433,6 +441,41 @@ lappend lines {*}$worst_lines
 lappend lines "" [format "%-11s %-5s %8s %8s %8s %8s %6s %-14s %-14s %s" clock check slack launch capture skew cost \
   launch_class capture_class "startpoint -> endpoint"]
 lappend lines {*}$path_lines
+
+# NAMED PATHS
+# Paths that another run found worst, followed through a change of the tree.
+if {[llength $named_paths] > 0} {
+  lappend lines "" "NAMED PATHS (ns)"
+  lappend lines [format "%-5s %8s %8s %8s %8s %s" check slack launch capture skew "startpoint -> endpoint"]
+}
+foreach named_path $named_paths {
+  lassign [split $named_path ,] from to
+  foreach {check delay} {setup max hold min} {
+    set path_end [find_timing_paths -path_delay $delay -from [get_cells -quiet $from] -to [get_pins -quiet $to]]
+    set start [expr {[llength $path_end] == 1 ? [launch_pin [get_property $path_end startpoint]] : ""}]
+    set capture [expr {[llength $path_end] == 1 ? [capture_pin $path_end] : ""}]
+    if {$start eq "" || $capture eq ""} {
+      lappend problems "no $check path from $from to $to"
+      continue
+    }
+    set launch_arrival [arrival $start]
+    set capture_arrival [arrival $capture]
+    lappend lines [format "%-5s %8.3f %8.3f %8.3f %8.3f %s -> %s" $check [get_property $path_end slack] \
+      $launch_arrival $capture_arrival [expr {$capture_arrival - $launch_arrival}] $from $to]
+  }
+}
+
+# The timer's own account of the named paths, with the common-path credit.
+foreach named_path $named_paths {
+  lassign [split $named_path ,] from to
+  foreach delay {max min} {
+    with_output_to_variable path_report {
+      report_checks -path_delay $delay -from [get_cells -quiet $from] -to [get_pins -quiet $to] \
+        -format full_clock_expanded -digits 3
+    }
+    lappend lines "" {*}[split [string trim $path_report] "\n"]
+  }
+}
 
 # TIMER SKEW REPORT
 # The timer's own figure, for comparison: late launch against early capture, with uncertainty and
