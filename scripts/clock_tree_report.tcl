@@ -451,7 +451,10 @@ if {[llength $named_paths] > 0} {
 foreach named_path $named_paths {
   lassign [split $named_path ,] from to
   foreach {check delay} {setup max hold min} {
-    set path_end [find_timing_paths -path_delay $delay -from [get_cells -quiet $from] -to [get_pins -quiet $to]]
+    if {[catch {find_timing_paths -path_delay $delay -from [get_cells -quiet $from] -to [get_pins -quiet $to]} \
+        path_end]} {
+      set path_end {}
+    }
     set start [expr {[llength $path_end] == 1 ? [launch_pin [get_property $path_end startpoint]] : ""}]
     set capture [expr {[llength $path_end] == 1 ? [capture_pin $path_end] : ""}]
     if {$start eq "" || $capture eq ""} {
@@ -468,10 +471,13 @@ foreach named_path $named_paths {
 # The timer's own account of the named paths, with the common-path credit.
 foreach named_path $named_paths {
   lassign [split $named_path ,] from to
+  if {[llength [get_cells -quiet $from]] != 1 || [llength [get_pins -quiet $to]] != 1} {
+    continue
+  }
   foreach delay {max min} {
     with_output_to_variable path_report {
-      report_checks -path_delay $delay -from [get_cells -quiet $from] -to [get_pins -quiet $to] \
-        -format full_clock_expanded -digits 3
+      report_checks -path_delay $delay -from [get_cells $from] -to [get_pins $to] -format full_clock_expanded \
+        -digits 3
     }
     lappend lines "" {*}[split [string trim $path_report] "\n"]
   }
