@@ -12,13 +12,20 @@ proc read_report {path} {
   if {![regexp {^Timing report, mode (\w+), corner (\w+)$} [lindex $lines 0] -> mode corner]} {
     error "$path does not begin with a timing report's title"
   }
-  set data [dict create mode $mode corner $corner groups {} derates {} setup {} hold {} result ""]
+  set data [dict create mode $mode corner $corner groups {} derates {} setup {} hold {} result "" liberty {} parasitics ""]
   set section ""
   foreach line $lines {
     if {[regexp {^== (.+) ==$} $line -> section]} {
       continue
     }
     switch -- $section {
+      "" {
+        if {[regexp {^liberty: (\S+)$} $line -> path]} {
+          dict lappend data liberty $path
+        } elseif {[regexp {^parasitics: (\S+)$} $line -> path]} {
+          dict set data parasitics $path
+        }
+      }
       "Derates" {
         if {[string match set_timing_derate* $line]} {
           dict lappend data derates $line
@@ -42,7 +49,7 @@ proc read_report {path} {
       }
     }
   }
-  foreach key {derates groups setup hold result} {
+  foreach key {liberty parasitics derates groups setup hold result} {
     if {[dict get $data $key] eq ""} {
       error "$path has no $key"
     }
@@ -94,6 +101,31 @@ each mode and corner (MODE_CORNER.rpt), each in a router session of its own with
 corner's Liberty files, the finish stage's SPEF for the corner and the mode's constraints, which set\
 the derates ([join [lindex $derates 0] {, }]). The sign-off command's timing run is what judges the\
 layout. The reports list negative slack but do not fail on it, so they are hand-off documents only."
+puts $rst ""
+
+# Kit files are named from the kit's folder, so that its libs.ref views stand apart from other copies.
+proc view_name {path} {
+  if {[regexp {/ihp-sg13g2/(.+)$} $path -> inside]} {
+    return "``$inside``"
+  }
+  return "``[file tail $path]``"
+}
+
+set views [dict create]
+foreach excerpt $excerpts {
+  set view [list [lmap path [dict get $excerpt liberty] {view_name $path}] [view_name [dict get $excerpt parasitics]]]
+  set corner [dict get $excerpt corner]
+  if {[dict exists $views $corner] && [dict get $views $corner] ne $view} {
+    error "the reports of corner $corner read different views"
+  }
+  dict set views $corner $view
+}
+puts $rst "Each corner read these Liberty files of the PDK and this SPEF of the finish stage:"
+puts $rst ""
+dict for {corner view} $views {
+  lassign $view libraries spef
+  puts $rst "* $corner: [join $libraries {, }], with $spef"
+}
 puts $rst ""
 
 puts $rst "Worst paths"
