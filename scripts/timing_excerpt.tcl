@@ -20,10 +20,10 @@ proc read_report {path} {
     }
     switch -- $section {
       "" {
-        if {[regexp {^liberty: (\S+)$} $line -> path]} {
-          dict lappend data liberty $path
-        } elseif {[regexp {^parasitics: (\S+)$} $line -> path]} {
-          dict set data parasitics $path
+        if {[regexp {^liberty: (\S+)$} $line -> view_path]} {
+          dict lappend data liberty $view_path
+        } elseif {[regexp {^parasitics: (\S+)$} $line -> view_path]} {
+          dict set data parasitics $view_path
         }
       }
       "Derates" {
