@@ -73,11 +73,11 @@
       "+test=limit +seed=4",
       "+test=registers +seed=5",
       "+test=bist +seed=6",
-      "+test=resets +seed=7",
+      "+test=resets,pointers +seed=7",
       "+test=beats +seed=8",
       "+test=links +seed=9",
       "+test=overload +seed=10",
-      "+test=bxload +seed=11",
+      "+test=bxload,handshakes +seed=11",
       "+test=stalls +seed=12"
     ]
   },

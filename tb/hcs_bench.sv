@@ -58,6 +58,7 @@ package hcs_bench_pkg;
     real         link_period = 24.95;
     real         sclk_period = 100.0;
     real         watchdog_us = 0.0;
+    realtime     test_start = 0.0;      // a run may chain several tests
     bit          verbose = 0;
     int          errors = 0;
 
@@ -113,8 +114,7 @@ package hcs_bench_pkg;
     endtask
 
     task watchdog();
-      wait (watchdog_us > 0.0);
-      #(watchdog_us * 1000.0);
+      do #1000.0; while (watchdog_us <= 0.0 || $realtime - test_start < watchdog_us * 1000.0);
       fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
       finish_run();
     endtask
@@ -493,6 +493,7 @@ package hcs_bench_pkg;
     // -------------------------------------------------------------------------
     realtime     spi_ready = 0;         // spi_cs_n stays high until then
     realtime     spi_edge [49];         // time of each rising SCLK edge
+    int          spi_count = 0;         // rising SCLK edges of the transaction in progress
 
     // Requests go to one process that drives the pins, so every transaction
     // and its write effects come from one place.
@@ -540,6 +541,7 @@ package hcs_bench_pkg;
             fail($sformatf("spi_miso high before edge %0d of a %s", i, spi_read ? "read" : "write"));
           spi_sclk_level = 1;
           -> levels_changed;
+          spi_count = i;
           if (i <= 48) spi_edge[i] = $realtime;
           if (i == 48 && !spi_read) write_taken(spi_address, spi_data);
           if (i == 48 && spi_early_rise) begin
@@ -558,6 +560,7 @@ package hcs_bench_pkg;
         spi_cs_n_level = 1;
         spi_mosi_level = 0;
         -> levels_changed;
+        spi_count = 0;
         spi_ready = $realtime + 100.0;
         if (verbose) $display("%0.1f ns: SPI %s %02h %h -> %h (%0d edges)", $realtime, spi_read ? "read" : "write",
                               spi_address, spi_data, spi_result, spi_edges);
@@ -586,6 +589,45 @@ package hcs_bench_pkg;
     task spi_align(int phase);
       do wait_phase((phase - SPI_LEAD_CYCLES) & 15); while ($realtime < spi_ready);
       spi_ready = $realtime + 0.5;
+    endtask
+
+    // As spi_align, with edge 48 falling offset_ns after the link edge of
+    // frame phase phase. Returns that edge's number.
+    task spi_place(int phase, real offset_ns, output int n48);
+      do wait_phase((phase - SPI_LEAD_CYCLES - 1) & 15); while ($realtime < spi_ready);
+      n48 = link_edge + SPI_LEAD_CYCLES + 1;
+      spi_ready = $realtime + offset_ns + (SPI_LEAD_CYCLES + 1) * link_period - 47.5 * sclk_period;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // PLACED RESETS
+    // Clock edges of both polarities lie at fixed steps from the clocks' start
+    // in hcs_tb. A reset that moves within a nanosecond of one of them would
+    // race the bench's own sampling, so placed resets keep clear of them.
+    // -------------------------------------------------------------------------
+    function real edge_distance(realtime at);
+      real core_half;
+      real link_half;
+      real core_phase;
+      real link_phase;
+      core_half = core_period / 2.0;
+      link_half = link_period / 2.0;
+      core_phase = (at - 1.3) / core_half - $floor((at - 1.3) / core_half);
+      link_phase = (at - 3.7) / link_half - $floor((at - 3.7) / link_half);
+      core_phase = core_half * (core_phase < 0.5 ? core_phase : 1.0 - core_phase);
+      link_phase = link_half * (link_phase < 0.5 ? link_phase : 1.0 - link_phase);
+      return core_phase < link_phase ? core_phase : link_phase;
+    endfunction
+
+    // rst_n falls delay_ns from now, or just after that if an edge is close,
+    // and stays low for at least 100 ns.
+    task placed_rst_n(real delay_ns);
+      real low_ns;
+      while (edge_distance($realtime + delay_ns) < 1.0) delay_ns += 0.5;
+      #(delay_ns);
+      low_ns = 100.0;
+      while (edge_distance($realtime + low_ns) < 1.0) low_ns += 0.5;
+      pulse_rst_n(low_ns);
     endtask
 
     // -------------------------------------------------------------------------
@@ -856,6 +898,11 @@ package hcs_bench_pkg;
     task chip_reset(real low_ns = 100.0);
       @(posedge pins.clk_link);
       #(12.0 + 4 * link_period - low_ns + link_period * $floor(low_ns / link_period));
+      pulse_rst_n(low_ns);
+    endtask
+
+    // rst_n low for low_ns from now, then the first SPI transaction as above.
+    task pulse_rst_n(real low_ns = 100.0);
       rst_n_level = 0;
       -> levels_changed;
       receiver_on = 0;

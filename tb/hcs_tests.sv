@@ -13,9 +13,27 @@ package hcs_tests_pkg;
       super.new(pins_handle);
     endfunction
 
+    // A run may chain tests, as in +test=resets,pointers. Each starts with rst_n.
     task run();
-      $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
-      case (test_name)
+      string names [$];
+      int    from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        test_start = $realtime;
+        run_one(names[i]);
+      end
+      finish_run();
+    endtask
+
+    task run_one(string name);
+      $display("test %s, seed %0d, core clock %0.3f ns", name, seed, core_period);
+      case (name)
         "workload": test_workload();
         "clusters": test_clusters();
         "late": test_late();
@@ -28,9 +46,10 @@ package hcs_tests_pkg;
         "overload": test_overload();
         "bxload": test_bxload();
         "stalls": test_stalls();
-        default: fail($sformatf("unknown test %s", test_name));
+        "pointers": test_pointers();
+        "handshakes": test_handshakes();
+        default: fail($sformatf("unknown test %s", name));
       endcase
-      finish_run();
     endtask
 
     // -------------------------------------------------------------------------
@@ -957,6 +976,169 @@ package hcs_tests_pkg;
       while (link_edge < start + 48) wait_edges(1);
       if (pins.out_busy !== 1'b1) fail("out_busy low with six hits waiting in the FIFO of link 2");
       wait_frame(frame + 40);
+      final_check();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // RESETS ACROSS THE LINK FIFO POINTER CROSSINGS
+    // -------------------------------------------------------------------------
+    // A single hit of ToT 9 on the next free slot at or after edge from_edge,
+    // ending on an edge whose frame is known.
+    function int queue_single(int link, int column, int row, int fine, int from_edge = 0);
+      int last;
+      last = next_slot_edge(link) + 9;
+      if (last < from_edge) last = from_edge;
+      while (!stamp_sure(last)) last++;
+      queue_hit_at(link, column, row, fine, 9, frame_hi(last), last);
+      return last;
+    endfunction
+
+    task test_pointers();
+      int last;
+      int n48;
+      watchdog_us = 900.0;
+      chip_reset();
+      enable_links(ALL_LINKS);
+
+      // rst_n in each core cycle of five link cycles from a hit's last nibble:
+      // the write pointer's crossing into the core, the router's read and the
+      // read pointer's crossing back. A hit after each reset must come out.
+      for (int k = 0; k < 15; k++) begin
+        last = queue_single(k % LINKS, 100 + 3 * k, 20, k % 16);
+        while (link_edge < last) wait_edges(1);
+        placed_rst_n(k * core_period + 2.0);
+        enable_links(ALL_LINKS);
+        last = queue_single((k + 1) % LINKS, 600 + 3 * k, 30, 5);
+        while (link_edge < last) wait_edges(1);
+        expect_verdict((k + 1) % LINKS, 600 + 3 * k, VERDICT_ACCEPT);
+        drain_output();
+      end
+
+      // Soft resets whose edge 48 falls in each core cycle of the three link
+      // cycles after a hit's last nibble, link reset and core reset in turn,
+      // and core resets one link cycle later still. The flush then meets the
+      // hit in each cycle of both pointer crossings, and the hit is flushed or
+      // judged. After the clearing write the first hit that may follow it
+      // must come out. A link reset leaves the receiver waiting for an idle
+      // slot, so that hit starts after one. A window of 0 lets each frame
+      // out soon after its hit.
+      set_late_window(0);
+      for (int p = 0; p < 21; p++) begin
+        int kind;
+        int offset;
+        int link;
+        int column;
+        link = p % LINKS;
+        offset = p < 18 ? p / 6 - 2 : 1;
+        kind = p >= 18 || (p / 3) % 2 == 1 ? CORE_RESET : LINK_RESET;
+        spi_place(10, 2.0 + (p % 3) * core_period, n48);
+        queue_hit_at(link, 300 + 3 * p, 40, p % 16, 9, frame_hi(n48 + offset), n48 + offset);
+        expected_n48 = n48;
+        reg_write(REG_CTRL, kind | ALL_LINKS);
+        expected_n48 = -1;
+
+        spi_align(10);
+        n48 = link_edge + SPI_LEAD_CYCLES;
+        link = (p + 1) % LINKS;
+        column = 700 + 3 * p;
+        last = kind == LINK_RESET ? n48 + 13 : n48 + 5;
+        queue_hit_at(link, column, 50, 7, 9, frame_hi(last), last);
+        expected_n48 = n48;
+        reg_write(REG_CTRL, ALL_LINKS);
+        expected_n48 = -1;
+        while (link_edge < last) wait_edges(1);
+        expect_verdict(link, column, VERDICT_ACCEPT);
+        drain_output();
+      end
+      final_check();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // RESETS ACROSS THE SPI HANDSHAKE AND A BX_LOAD
+    // -------------------------------------------------------------------------
+    task test_handshakes();
+      bit [31:0] value;
+      int        n48;
+      int        last;
+      int        place [8] = '{0, 1, 2, 3, 5, 8, 11, 14};
+      watchdog_us = 900.0;
+      chip_reset();
+
+      // rst_n in each core cycle after edge 8 of a read, where the request
+      // crosses into the core and the answer is loaded, then after each of
+      // SCLK edges 9 to 16, where the answer crosses back. The master ends
+      // the transaction 50 ns after its last edge, before rst_n rises.
+      for (int j = 0; j < 13; j++) begin
+        fork
+          spi_transfer(1, REG_TOT_CLASS, 0, value, j < 5 ? 8 : j + 4);
+          begin
+            wait (spi_count == (j < 5 ? 8 : j + 4));
+            placed_rst_n(j < 5 ? j * core_period + 2.0 : 2.0);
+          end
+        join
+      end
+
+      // rst_n in each core cycle after edge 48 of a write, which the core may
+      // or may not have taken. The register reads its reset value afterwards.
+      for (int j = 0; j < 5; j++) begin
+        fork
+          reg_write(REG_TOT_MIN, 17);
+          begin
+            wait (spi_count == 48);
+            placed_rst_n(j * core_period + 2.0);
+          end
+        join
+        reg_check(REG_TOT_MIN, 0, " after rst_n during a write to it");
+      end
+
+      // both soft resets set and cleared with edge 48 in three core phases,
+      // each write read back at once
+      for (int s = 0; s < 3; s++) begin
+        spi_place(10, 2.0 + s * core_period, n48);
+        expected_n48 = n48;
+        reg_write(REG_CTRL, CORE_RESET | LINK_RESET);
+        expected_n48 = -1;
+        reg_check(REG_CTRL, CORE_RESET | LINK_RESET, " right after setting both soft resets");
+        spi_place(10, 2.0 + s * core_period, n48);
+        expected_n48 = n48;
+        reg_write(REG_CTRL, 0);
+        expected_n48 = -1;
+        reg_check(REG_CTRL, 0, " right after clearing both soft resets");
+      end
+
+      // rst_n in each core cycle of a BX_LOAD's way into the core, then once a
+      // link cycle while it crosses into the link domain. The counter must run
+      // from rst_n afterwards, which the frame numbers of the next hit's frame
+      // and of the frames around it show.
+      foreach (place[i]) begin
+        reg_write(REG_CTRL, CORE_RESET);
+        reg_write(REG_BX_OFFSET, 'h80 + 16 * i);
+        fork
+          reg_write(REG_COMMAND, 1);
+          begin
+            wait (spi_count == 48);
+            placed_rst_n(place[i] * core_period + 2.0);
+          end
+        join
+        enable_links(ALL_LINKS);
+        last = queue_single(i % LINKS, 400 + 3 * i, 60, 3);
+        while (link_edge < last) wait_edges(1);
+        expect_verdict(i % LINKS, 400 + 3 * i, VERDICT_ACCEPT);
+        drain_output();
+      end
+
+      // A load with both soft resets held across it. The next hit's frame
+      // number shows the counter's value after the load.
+      reg_write(REG_CTRL, CORE_RESET | LINK_RESET);
+      reg_write(REG_BX_OFFSET, 'hA5);
+      reg_write(REG_COMMAND, 1);
+      reg_check(REG_STATUS, 0, " after an accepted BX_LOAD");
+      wait_edges(16);
+      ctrl_write_aligned(ALL_LINKS, 14);
+      last = queue_single(2, 900, 70, 9, link_edge + 13);
+      while (link_edge < last) wait_edges(1);
+      expect_verdict(2, 900, VERDICT_ACCEPT);
+      drain_output();
       final_check();
     endtask
 
