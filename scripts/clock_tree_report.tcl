@@ -297,6 +297,21 @@ foreach clock_name $clock_names {
   }
 }
 
+# EARLIEST AND LATEST SINKS
+lappend lines "" "EARLIEST AND LATEST SINKS (ns)"
+foreach clock_name $clock_names {
+  set ranked [lsort -real -index 1 [lmap name [dict get $clock_sinks $clock_name] {
+    list $name [dict get $sink_arrival $name]
+  }]]
+  if {[llength $ranked] > 10} {
+    set ranked [concat [lrange $ranked 0 4] [lrange $ranked end-4 end]]
+  }
+  foreach entry $ranked {
+    lassign $entry name value
+    lappend lines [format "%-10s %8.3f %-14s %s" $clock_name $value [dict get $sink_class $name] $name]
+  }
+}
+
 # GATED BRANCHES
 # One line per RTL clock gate: the arrival at the gate's own clock pin, then its flops.
 set gate_names {}
