@@ -993,6 +993,22 @@ package hcs_tests_pkg;
       return last;
     endfunction
 
+    // Two hits on one link that pin the bunch-crossing count at both ends of
+    // frame G: the first ends on the frame's first edge with coarse timestamp
+    // G, the second on its last edge and as late as the window allows. A count
+    // behind makes the first late by 15 frames, a count ahead the second late
+    // by one more than the window, and either is then dropped. Returns the
+    // second hit's last edge.
+    function int queue_pair(int link, int column, int row);
+      int frame;
+      frame = frame_hi(next_slot_edge(link) + 24) + 1;
+      if (!stamp_sure(frame_first_edge(frame)) || !stamp_sure(frame_last_edge(frame)))
+        fail("bench: the frame of a counter check is not known exactly");
+      queue_hit_at(link, column, row, 1, 9, frame, frame_first_edge(frame));
+      queue_hit_at(link, column + 3, row, 2, 9, frame - late_window, frame_last_edge(frame));
+      return frame_last_edge(frame);
+    endfunction
+
     task test_pointers();
       int last;
       int n48;
@@ -1002,15 +1018,17 @@ package hcs_tests_pkg;
 
       // rst_n in each core cycle of five link cycles from a hit's last nibble:
       // the write pointer's crossing into the core, the router's read and the
-      // read pointer's crossing back. A hit after each reset must come out.
+      // read pointer's crossing back. After each reset a pair of hits must
+      // come out, which also shows that the counter started at the release.
       for (int k = 0; k < 15; k++) begin
         last = queue_single(k % LINKS, 100 + 3 * k, 20, k % 16);
         while (link_edge < last) wait_edges(1);
         placed_rst_n(k * core_period + 2.0);
         enable_links(ALL_LINKS);
-        last = queue_single((k + 1) % LINKS, 600 + 3 * k, 30, 5);
+        last = queue_pair((k + 1) % LINKS, 600 + 6 * k, 30);
         while (link_edge < last) wait_edges(1);
-        expect_verdict((k + 1) % LINKS, 600 + 3 * k, VERDICT_ACCEPT);
+        expect_verdict((k + 1) % LINKS, 600 + 6 * k, VERDICT_ACCEPT);
+        expect_verdict((k + 1) % LINKS, 603 + 6 * k, VERDICT_ACCEPT);
         drain_output();
       end
 
@@ -1108,8 +1126,8 @@ package hcs_tests_pkg;
 
       // rst_n in each core cycle of a BX_LOAD's way into the core, then once a
       // link cycle while it crosses into the link domain. The counter must run
-      // from rst_n afterwards, which the frame numbers of the next hit's frame
-      // and of the frames around it show.
+      // from rst_n afterwards, which a pair of hits at a frame's ends and the
+      // frame numbers show.
       foreach (place[i]) begin
         reg_write(REG_CTRL, CORE_RESET);
         reg_write(REG_BX_OFFSET, 'h80 + 16 * i);
@@ -1121,9 +1139,10 @@ package hcs_tests_pkg;
           end
         join
         enable_links(ALL_LINKS);
-        last = queue_single(i % LINKS, 400 + 3 * i, 60, 3);
+        last = queue_pair(i % LINKS, 400 + 6 * i, 60);
         while (link_edge < last) wait_edges(1);
-        expect_verdict(i % LINKS, 400 + 3 * i, VERDICT_ACCEPT);
+        expect_verdict(i % LINKS, 400 + 6 * i, VERDICT_ACCEPT);
+        expect_verdict(i % LINKS, 403 + 6 * i, VERDICT_ACCEPT);
         drain_output();
       end
 
