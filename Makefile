@@ -249,9 +249,11 @@ early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early
 
 # The whole run, then the checks that it does not make, on the chip as built: scan shift and BIST
-# run on the final netlist, after the tree, hold cells, repair and the finish ECO. Each runs even
-# when an earlier one fails. SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_OWN_TARGETS := scan-shift-final four-state bist-final floorplan-check sram-slack layout-checks
+# run on the final netlist, after the tree, hold cells, repair and the finish ECO. Then the hand-off
+# views, the timing reports per mode and the pad map. Each runs even when an earlier one fails.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_OWN_TARGETS := scan-shift-final four-state bist-final floorplan-check sram-slack layout-checks \
+  handoff timing-reports timing-excerpt pad-map
 SIGNOFF_FLAGS ?=
 
 signoff: all
@@ -281,7 +283,7 @@ tool-versions:
 	@$(SYNTHESIS) --version; $(ROUTER) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
 
 clean:
-	rm -rf build/synth $(LAYOUT_DIR) $(EQUIVALENCE_DIR) $(SIGNOFF_DIR)
+	rm -rf build/synth $(LAYOUT_DIR) $(EQUIVALENCE_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR)
 
 # LAYOUT PICTURE
 # The viewer draws offscreen. The committed picture in runs/ is this target's output on the
