@@ -7,8 +7,8 @@ PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-widths floorplan place cts route finish ci ci-flow eqcheck \
-  eqcheck-synth eqcheck-place bench early signoff layout-checks hold-buffer-area tm2-spacing \
+.PHONY: all synth synth-widths floorplan place cts route finish ci ci-flow equivalence \
+  equivalence-synth equivalence-place bench early signoff layout-checks hold-buffer-area tm2-spacing \
   ir-drop tool-versions clean FORCE
 
 all: finish
@@ -135,7 +135,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb
 # EQUIVALENCE
 # Each run proves a netlist against a reference written from the RTL, with the stages of
 # synthesis as hints, in a folder of its own that holds its inputs one level down.
-eqcheck: eqcheck-synth eqcheck-place
+equivalence: equivalence-synth equivalence-place
 
 # $(call equivalence_run,name,netlist,held inputs as name:value,output ports left out)
 define equivalence_run
@@ -165,8 +165,8 @@ $(eval $(call equivalence_run,synth,$(NETLIST),,))
 $(eval $(call equivalence_run,place,$(LAYOUT_DIR)/2_place.v,scan_en:0 test_mode:0,))
 $(eval $(call equivalence_run,place_test_mode,$(LAYOUT_DIR)/2_place.v,scan_en:0,out_data))
 
-eqcheck-synth: $(EQUIVALENCE_DIR)/synth/proved
-eqcheck-place: $(EQUIVALENCE_DIR)/place/proved $(EQUIVALENCE_DIR)/place_test_mode/proved
+equivalence-synth: $(EQUIVALENCE_DIR)/synth/proved
+equivalence-place: $(EQUIVALENCE_DIR)/place/proved $(EQUIVALENCE_DIR)/place_test_mode/proved
 
 $(LAYOUT_DIR)/2_place.v: $(LAYOUT_DIR)/2_place.odb scripts/write_netlist.tcl
 	DATABASE='$<' NETLIST_OUT='$@' $(call route,scripts/write_netlist.tcl,$(LAYOUT_DIR)/logs/place_netlist.log) \
@@ -268,7 +268,7 @@ signoff: all
 ci-flow: place
 
 # Each CI step runs even when an earlier one fails, and the last line counts them.
-CI_TARGETS := ci-flow eqcheck bench early floorplan-check scan-shift four-state bist-netlist
+CI_TARGETS := ci-flow equivalence bench early floorplan-check scan-shift four-state bist-netlist
 
 ci:
 	@passed=0; failed=0; \
