@@ -230,11 +230,49 @@ mean of all flops rather than at their own registers. At the tree stage the data
 yet the routed ones, so the gain on the worst setup paths cannot be read off there. We propose
 the patch only for a trial through routing and the finish stage, not as a change to main.
 
+Trial through routing and sign-off
+----------------------------------
+
+We then ran the patch through the whole flow in a clean clone of ``7383bc7`` with the patch
+applied (``make all THREADS=6``, 12 minutes), and judged it with ``signoff run
+signoff/hcs_chip.toml -j 8 --only slack,clocks,electrical``. All three checks passed, but the
+figures are worse than on the layout without the patch, whose whole sign-off run is in the
+closure record (Whole sign-off on the clean rebuild):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Without the patch
+     - With the patch
+   * - Worst setup, func, slow (ns)
+     - +0.284
+     - +0.211
+   * - Worst hold, every mode, fast (ns)
+     - +0.117 (shift)
+     - +0.116 (bist)
+   * - Worst hold, func, slow (ns)
+     - +0.347
+     - +0.274
+   * - core_clk skew (ns)
+     - 0.601
+     - 0.686
+   * - Clock latency (ns)
+     - 2.093
+     - 2.240
+   * - Finish stage, setup before its ECO (ns)
+     - -0.686
+     - -0.657
+
+The worst setup path moved to ``gen_merge[3].u_cluster_merge.relabel_valid`` to
+``gen_region[4].u_region_unit.live[2]``, one of the three paths the patch aimed at. The extra
+0.15 ns of latency adds more derate on the unshared branches than the better balance removes, so
+the patch was not taken into the flow. The skew stays as analysed above, and it costs the worst
+paths 35 to 86 ps of setup and 48 ps of shift hold, with every mode and corner met.
+
 Not checked
 -----------
 
-* Routing and the finish stage were not run on the patched tree, so no extracted figure exists
-  for it.
 * The 0.124 fF/um value comes from this one layout and matches the medians of the classes, not
   each pin.
 * The definition of sign-off's skew figure is inferred from its value, not read from the check.
