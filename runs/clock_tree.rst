@@ -233,7 +233,7 @@ the patch only for a trial through routing and the finish stage, not as a change
 Trial through routing and sign-off
 ----------------------------------
 
-We then ran the patch through the whole flow in a clean clone of ``7383bc7`` with the patch
+We then ran the patch through the whole flow in a clean clone of ``03a862b`` with the patch
 applied (``make all THREADS=6``, 12 minutes), and judged it with ``signoff run
 signoff/hcs_chip.toml -j 8 --only slack,clocks,electrical``. All three checks passed, but the
 figures are worse than on the layout without the patch, whose whole sign-off run is in the
