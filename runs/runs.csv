@@ -18,3 +18,5 @@ cts,cts_fifo_netlist,0.625,0,0.101,,,
 route,route_fifo_netlist_global_estimate,0.572,0,0.075,0,0,
 finish,finish_fifo_extracted_before_eco,-0.686,,0.064,,0,
 signoff,signoff_final,0.284,0,0.117,0,0,1325824
+signoff,signoff_closure_clean_rebuild,0.284,0,0.117,0,0,1325824
+signoff,cts_clock_wire_rc_trial_slack_only,0.211,0,0.116,,,
