@@ -171,8 +171,8 @@ The pads join their neighbours' supply rails by abutment. The core grid
 * Over each SRAM, Metal5 straps 2 um wide at a pitch of 24 um join its
   vertical Metal4 supply stripes to the TopMetal1 straps.
 
-The last whole sign-off run (run record Whole sign-off run on the rebuilt
-layout, layout of commit ``34a4152``) measured the static drop at the power
+The whole sign-off run on the clean rebuild (run record Sign-off closure on
+a clean rebuild, layout of commit ``2797e7e``) measured the static drop at the power
 of the bench's workload run, fed at supply pins on the bars of the supply
 pads:
 
@@ -191,8 +191,8 @@ pads:
 
 The power on that run was 63.78 mW, on the run ``test=workload,seed=1``
 in mode func at the corner ``typ_1p20V_25C``. The VSS figure is quoted in
-the run record Static IR drop, section Sign-off. These figures will be
-replaced by those of the closure run.
+the run record Static IR drop, section Sign-off. The earlier run on the
+layout of ``34a4152`` gave the same figures to the last digit.
 
 Clocks and resets
 -----------------
@@ -320,12 +320,11 @@ The tester's budgets for scan shift are given in the test note
 What was run and what was not
 -----------------------------
 
-The last whole sign-off run, on the layout of commit ``34a4152`` (run
-record Whole sign-off run on the rebuilt layout), met timing in every mode
-and corner and passed DRC with the density rules, LVS, the grid and routing
-checks, with power and drop within their limits. As a whole it failed, on
-pending rows with nothing left under them, a coverage exclusion since
-corrected, and the record check. These parts were left out or are limited.
+The whole sign-off run on the clean rebuild of commit ``2797e7e`` (run
+record Sign-off closure on a clean rebuild) passed every check of the
+function, logic, timing, layout and decks. It failed only on ``record``,
+whose pending row had nothing left under it and was then removed. These
+parts were left out or are limited.
 
 * The kit's extra DRC rules were not run. The sign-off configuration sets
   ``[decks] extra_rules = false``, as a release does above 10,000 cells,
@@ -345,14 +344,11 @@ corrected, and the record check. These parts were left out or are limited.
 Open items
 ----------
 
-These stand open in the README's status and in the pending list of
-sign-off today.
+These stand open in the README's status.
 
-* The chip is not signed off. Its record (``runs/signoff.csv``) is written
-  only by a whole sign-off run with ``--record`` whose other checks pass.
-* The drop and power figures above are those of the last whole run, on the
-  layout of ``34a4152``. The closure run will replace them.
 * The kit's extra DRC rules have not been run.
 * The monitor is merged at tape-out, with the supply, pads, fill and
   checks listed above.
-* No scan capture patterns exist yet.
+* No scan capture patterns exist yet, and capture is not timed.
+* Bond pads sit 0.62 um off their pad cells' centre lines, as the GDS
+  merge places them. The pad map gives them as drawn.

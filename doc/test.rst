@@ -199,9 +199,10 @@ tester is given the budgets of the board.
      - static
 
 Sign-off holds the same port budgets for shift in its own configuration.
-The whole sign-off run on the layout of commit ``34a4152`` (run record
-Whole sign-off run on the rebuilt layout) met shift with 5.239 ns of setup
-slack at the slow corner and 0.352 ns and 0.117 ns of hold slack at the slow
+The whole sign-off run on the clean rebuild of commit ``2797e7e`` (run
+record Sign-off closure on a clean rebuild) met shift with 17.544 ns of
+register-to-register setup slack and 5.239 ns on the recovery of ``rst_n``
+at the slow corner and 0.352 ns and 0.117 ns of hold slack at the slow
 and fast corners. The hold figure at the fast corner was the worst hold of
 every mode.
 
@@ -358,5 +359,5 @@ ports, so the functional ports and the macros' input muxes between the two
 are not exercised by it. They are covered only by the functional runs of
 the bench. The ``bist`` timing mode holds the BIST enable high by case
 analysis and times the BIST ports at the core clock. The whole sign-off
-run on the layout of commit ``34a4152`` met it with 0.284 ns of setup slack
+run on the clean rebuild of commit ``2797e7e`` met it with 0.284 ns of setup slack
 at the slow corner and 0.120 ns of hold slack at the fast corner.
