@@ -182,7 +182,8 @@ all of these hold:
 * no hit for the bank is between a FIFO and the SRAM, and the last write has
   been taken by the SRAM,
 * the previous frame of the bank has been drained completely,
-* frame ``F - 1`` has closed.
+* frame ``F - 1`` has closed,
+* no other closed frame waits for the drain.
 
 A hit that the router takes in a cycle still counts as at its FIFO's head
 for the close rule in that cycle.
@@ -197,8 +198,22 @@ and frame ``F`` joins the drain queue with its hit count and its six
 truncation flags. Writes of ``F + 8`` obey rule 6 until ``F`` has been
 drained. Frames are drained, sorted and sent in ascending order.
 
+The drain takes one closed frame at a time, and one more closed frame can
+wait for it. A frame waits while the drain is busy with earlier frames, and
+at the latest until the trailer of the frame before it has been sent. While
+a frame waits, the next frame stays open even when its other close
+conditions hold.
+
 If the late window is raised, frames that have closed stay closed. A hit
-for them is dropped by rule 4.
+for them is dropped by rule 4. A frame that is held open by a waiting frame
+when the window is raised stays open and follows the new window. The pins do
+not show when the drain takes the waiting frame, so a hit of frame ``F``
+whose lateness is above the old window and not above the new one, where the
+other close conditions of ``F`` held before the raise, may be accepted or
+dropped as late. Counters and output must agree with the outcome: an
+accepted hit is in the clusters and trailer of ``F``, and a dropped one is
+counted in ``late``. If the trailer of ``F - 2`` was sent before the raise,
+``F - 1`` cannot have waited, and the hit is dropped by rule 4.
 
 The late window stays below the eight banks. With a window of eight or more,
 a hit of frame ``F + 8`` stamped inside the window of ``F`` would wait at
