@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=clusters +seed=2",
-      "+test=late +seed=3",
+      "+test=late,queued +seed=3",
       "+test=limit +seed=4",
       "+test=registers +seed=5",
       "+test=bist +seed=6",

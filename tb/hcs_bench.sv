@@ -746,7 +746,7 @@ package hcs_bench_pkg;
         REG_LATE_WINDOW: begin
           int window;
           window = data[2:0] > 6 ? 6 : int'(data[2:0]);
-          model.set_late_window(window, window > late_window ? core_frame_now() : 0);
+          model.set_late_window(window, window > late_window ? core_frame_now() : 0, board.last_trailer());
           late_window = window;
         end
         REG_HIT_LIMIT: begin

@@ -32,7 +32,10 @@ package hcs_model_pkg;
   // because the FIFO is full.
   typedef enum int {FATE_JUDGE, FATE_OVERFLOW, FATE_MAYBE, FATE_OVERLOAD} fate_t;
 
-  typedef enum int {VERDICT_ACCEPT, VERDICT_LOW_TOT, VERDICT_LATE, VERDICT_CLOSED, VERDICT_TRUNCATED, VERDICT_OVERFLOW} verdict_t;
+  // VERDICT_EITHER: accepted or dropped as late, for a frame that a closed frame
+  // waiting for the drain may have held open across a window raise.
+  typedef enum int {VERDICT_ACCEPT, VERDICT_LOW_TOT, VERDICT_LATE, VERDICT_CLOSED, VERDICT_TRUNCATED, VERDICT_OVERFLOW,
+                    VERDICT_EITHER} verdict_t;
 
   class hcs_frame;
     int          number;          // absolute frame, modulo 256 on the pins
@@ -59,6 +62,7 @@ package hcs_model_pkg;
     hcs_frame  frames[int];
     int        open_floor;            // first frame opened since the last core reset
     int        closed_horizon;        // frames up to here closed before a window raise
+    int        held_floor;            // frames up to here not held open by a waiting frame
     int        judge_edge;            // link edge of the hits judged last
     int        edge_frames[$];        // frames that got a hit at judge_edge
 
@@ -112,6 +116,7 @@ package hcs_model_pkg;
       log_word.delete();
       open_floor = 0;
       closed_horizon = -1000000;
+      held_floor = -1000000;
       judge_edge = -1;
       edge_frames.delete();
     endfunction
@@ -131,10 +136,14 @@ package hcs_model_pkg;
       count_hi[link][counter] = 0;
     endfunction
 
-    // A raised window leaves closed frames closed.
-    function void set_late_window(int value, int core_frame);
-      if (value > late_window && core_frame - 1 - late_window > closed_horizon)
-        closed_horizon = core_frame - 1 - late_window;
+    // A raised window leaves closed frames closed. A frame whose close time
+    // has passed may still be open while the frame before it waits for the
+    // drain, which it does at most until its own predecessor's trailer is out.
+    function void set_late_window(int value, int core_frame, int sent_frame);
+      if (value > late_window) begin
+        if (core_frame - 1 - late_window > closed_horizon) closed_horizon = core_frame - 1 - late_window;
+        if (sent_frame + 2 > held_floor) held_floor = sent_frame + 2;
+      end
       late_window = value;
     endfunction
 
@@ -269,7 +278,8 @@ package hcs_model_pkg;
       frame = stamp - late;
       if (hit[4:0] < tot_min) return VERDICT_LOW_TOT;
       if (late > late_window) return VERDICT_LATE;
-      if (frame < open_floor || frame <= closed_horizon) return VERDICT_CLOSED;
+      if (frame < open_floor || (frame <= closed_horizon && frame <= held_floor)) return VERDICT_CLOSED;
+      if (frame <= closed_horizon) return VERDICT_EITHER;
       if (frames.exists(frame) && frames[frame].words.size() >= hit_limit) return VERDICT_TRUNCATED;
       return VERDICT_ACCEPT;
     endfunction
@@ -294,7 +304,7 @@ package hcs_model_pkg;
         add_count(link, CNT_LATE, sure);
         return VERDICT_LATE;
       end
-      if (frame < open_floor || frame <= closed_horizon) begin
+      if (frame < open_floor || (frame <= closed_horizon && frame <= held_floor)) begin
         add_count(link, CNT_LATE, sure);
         return VERDICT_CLOSED;
       end
@@ -302,11 +312,19 @@ package hcs_model_pkg;
         frames[frame] = new;
         frames[frame].number = frame;
       end
+      bank_word = {timestamp[3:0], link[2:0], hit[31:22], hit[21:13], tot, 1'b0};
+
+      // may have been held open
+      if (frame <= closed_horizon) begin
+        add_count(link, CNT_LATE, 0);
+        frames[frame].maybe_words.push_back(bank_word);
+        return VERDICT_EITHER;
+      end
+
       if (edge_number != judge_edge) begin
         judge_edge = edge_number;
         edge_frames.delete();
       end
-      bank_word = {timestamp[3:0], link[2:0], hit[31:22], hit[21:13], tot, 1'b0};
       if (!sure) begin
         frames[frame].maybe_words.push_back(bank_word);
         return VERDICT_ACCEPT;

@@ -255,6 +255,10 @@ package hcs_scoreboard_pkg;
       end
     endfunction
 
+    function int last_trailer();
+      return next_frame - 1;
+    endfunction
+
     // TRAILER AND CLUSTER COUNTS UP TO A TIME
     function int trailers_by(realtime limit);
       int n;

@@ -48,6 +48,7 @@ package hcs_tests_pkg;
         "stalls": test_stalls();
         "pointers": test_pointers();
         "handshakes": test_handshakes();
+        "queued": test_queued();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -359,22 +360,26 @@ package hcs_tests_pkg;
       drain_output();
 
       // A frame that closes while the drain is still busy with the one before
-      // it stays closed when the window is raised. Sixty single hits in frame
-      // B keep the drain busy past the raise, which lands in the frame in
-      // which B + 1 closes under a window of 5.
+      // it stays closed when the window is raised. Eighty-four single hits in
+      // frame B keep the drain busy past the raise, which lands late in the
+      // frame in which B + 1 closes under a window of 5. The trailer of B - 1
+      // is out by then, so B did not wait and B + 1 must have closed.
       set_late_window(5);
       frame = frame_hi(link_edge) + 8;
-      for (int l = 0; l < 5; l++)
-        for (int i = 0; i < 12; i++) plan_hit(l, 100 + 3 * i, 10 * l, i, 5 + l);
+      for (int l = 0; l < LINKS; l++)
+        for (int i = 0; i < 14; i++) plan_hit(l, 100 + 3 * i, 10 * l, i, 5 + l);
       while (link_edge < frame_first_edge(frame - 5)) wait_edges(1);
-      spi_align(10);
+      spi_align(14);
       closed = frame + 1;
-      if (link_edge + SPI_LEAD_CYCLES != frame_first_edge(frame + 7) + 10)
+      if (link_edge + SPI_LEAD_CYCLES != frame_first_edge(frame + 7) + 14)
         fail("bench: the window raise misses its frame phase");
       fork
         send_plan(frame);
+        begin
+          wait_frame(frame);
+          queue_hit_at(5, 900, 300, 3, 9, closed, frame_first_edge(frame + 7) + 15);
+        end
       join_none
-      queue_hit_at(5, 900, 300, 3, 9, closed, link_edge + SPI_LEAD_CYCLES + 4);
       expected_n48 = link_edge + SPI_LEAD_CYCLES;
       reg_write(REG_LATE_WINDOW, 6);
       expected_n48 = -1;
@@ -385,6 +390,50 @@ package hcs_tests_pkg;
       // random traffic with lateness all over the window
       set_generators(GEN_WORKLOAD, ALL_LINKS);
       #6000.0;
+      final_check();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // FRAMES HELD OPEN BEHIND A FRAME THAT WAITS FOR THE DRAIN
+    // -------------------------------------------------------------------------
+    // Sixty single hits in frame B keep the output busy, so B + 1 waits for
+    // the drain and B + 2 to B + 5 stay open past their close times under a
+    // window of 5. The raise to 6 lands in frame B + 11, and a hit of B + 5
+    // with lateness 6 may then be accepted or dropped as late.
+    task test_queued();
+      int        frame;
+      bit [31:0] late_count;
+      watchdog_us = 300.0;
+      chip_reset();
+      enable_links(ALL_LINKS);
+      set_late_window(5);
+      frame = frame_hi(link_edge) + 8;
+      for (int l = 0; l < 5; l++)
+        for (int i = 0; i < 12; i++) plan_hit(l, 100 + 3 * i, 10 * l, i, 5 + l);
+      fork
+        send_plan(frame);
+        begin
+          wait_frame(frame);
+          queue_hit_at(3, 940, 200, 2, 9, frame + 4, frame_first_edge(frame + 11) + 14);
+          queue_hit_at(4, 950, 200, 2, 9, frame + 6, frame_first_edge(frame + 11) + 14);
+        end
+      join_none
+      while (link_edge < frame_first_edge(frame - 1)) wait_edges(1);
+      spi_align(10);
+      if (link_edge + SPI_LEAD_CYCLES != frame_first_edge(frame + 11) + 10)
+        fail("bench: the window raise misses its frame phase");
+      queue_hit_at(5, 960, 200, 2, 9, frame + 5, frame_first_edge(frame + 11) + 14);
+      expected_n48 = link_edge + SPI_LEAD_CYCLES;
+      reg_write(REG_LATE_WINDOW, 6);
+      expected_n48 = -1;
+      wait_frame(frame + 13);
+      expect_verdict(3, 940, VERDICT_LATE);
+      expect_verdict(4, 950, VERDICT_ACCEPT);
+      expect_verdict(5, 960, VERDICT_EITHER);
+      drain_output();
+      reg_read(REG_COUNTERS + 8 * 5 + CNT_LATE, late_count);
+      $display("%0.1f ns: queued: the hit of frame %0d with lateness 6 was %s", $realtime, frame + 5,
+               late_count[15:0] == 0 ? "accepted" : "dropped as late");
       final_check();
     endtask
 
