@@ -403,6 +403,7 @@ package hcs_tests_pkg;
     task test_queued();
       int        frame;
       bit [31:0] late_count;
+      string     outcome;
       watchdog_us = 300.0;
       chip_reset();
       enable_links(ALL_LINKS);
@@ -432,8 +433,9 @@ package hcs_tests_pkg;
       expect_verdict(5, 960, VERDICT_EITHER);
       drain_output();
       reg_read(REG_COUNTERS + 8 * 5 + CNT_LATE, late_count);
-      $display("%0.1f ns: queued: the hit of frame %0d with lateness 6 was %s", $realtime, frame + 5,
-               late_count[15:0] == 0 ? "accepted" : "dropped as late");
+      if (late_count[15:0] == 0) outcome = "accepted";
+      else outcome = "dropped as late";
+      $display("%0.1f ns: queued: the hit of frame %0d with lateness 6 was %s", $realtime, frame + 5, outcome);
       final_check();
     endtask
 
