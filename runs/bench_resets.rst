@@ -139,3 +139,75 @@ What is open
 * A probe found that frames whose close rule holds stay open while one
   closed frame waits for a busy drain (Testbench, Known deviation). No
   bench run covers it, and the specification or the RTL has to settle it.
+
+Frames held open behind the drain
+---------------------------------
+
+The open item above is settled in the specification. The design lets one
+closed frame wait for the drain and keeps the next frame open while it
+waits, and the close rule now says so. After a window raise a hit of a frame
+held open this way may be accepted or dropped as late, unless the trailer
+of the frame two before it was out before the raise. The model marks such
+hits as either, and the final check ties each link's ``late`` count to the
+hits that reached the output. The probe became the ``queued`` test, chained
+after ``late`` in run 3, and the ``late`` test now raises the window once
+the trailer of B - 1 is out, so that its hit of B + 1 must still be dropped.
+B holds eighty-four single hits there, up from sixty, to keep the drain
+busy past the later raise.
+
+The function run on ``cc52165``
+
+.. code-block:: sh
+
+   signoff run signoff/hcs_chip.toml -j 4 --only lock,design,bench,coverage,mutants --out build/hE/fn -v
+
+passed lock, design, bench, coverage and mutants. Its log line for the
+queued hit padded the outcome, so the test now prints it from a string, and
+a bench run (``--only lock,design,bench``) then passed all twelve runs again:
+
+.. code-block:: text
+
+   pass run/test=late,queued,seed=3: BENCH PASS
+   257335.1 ns: queued: the hit of frame 50 with lateness 6 was accepted
+   pass lines: 100 % (at least 90), 1135 of 1135 covered
+   pass branches: 100 % (at least 90), 505 of 505 covered
+   103,control,caught,"test=late,queued,seed=3", ... close_valid stuck at 1 in '~close_valid' ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ba1a813``
+     - ``cc52165``
+   * - Mutants caught, all modules
+     - 27 of 30
+     - 27 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Simulation time of all runs
+     - 31.7 s
+     - 30.1 s
+   * - Wall time of run 3
+     -
+     - 2.7 s
+
+The check was seen to fail twice on bad inputs, both built from copies
+under the build folder. A model that expects the drop, with ``late``
+counted as certain and the hit left out of its frame, failed ``queued`` with
+``frame 50: 1 cluster words, expected 0``. An RTL copy whose router also
+counts an accepted hit of lateness 6 in ``late`` failed with ``link 5: hits
+1 differ from 1 accepted + 1 late``. A copy with mutant 103, where a frame
+closes only when the drain can take it at once, passed ``late`` with the
+raise at frame phase 10, where B + 1 could not yet be known to have
+closed, and with sixty hits in B and the raise at phase 14, where it had
+finished B before the raise. With eighty-four hits and the raise at phase
+14 it fails (``frame 236: 1 cluster words, expected 0``).
+
+The margins are small. In a run with the header times printed, the trailer
+of B - 1 arrived within two link cycles ahead of edge 48 of the raise. If it comes later, the model marks the hit of B + 1
+as either and the ``late`` test fails on its own verdict check, rather than
+passing without the case.
+
+The simulator of tools/ did not run the new test, and no run was made from
+a random start state.
