@@ -192,6 +192,10 @@ a bench run (``--only lock,design,bench``) then passed all twelve runs again:
      -
      - 2.7 s
 
+A repeat of the function run on ``4aac10f`` (``--out build/hE/fn2``) passed
+with the same mutant and coverage figures and 27.1 s of simulation, since
+the simulation time moves with the machine's load.
+
 The check was seen to fail twice on bad inputs, both built from copies
 under the build folder. A model that expects the drop, with ``late``
 counted as certain and the hit left out of its frame, failed ``queued`` with
