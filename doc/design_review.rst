@@ -211,3 +211,31 @@ starts with ``neg-`` breaks one rule on purpose and must fail.
        (``neg-schedule-lateness-alone``).
      - ``+test=late`` (late window lowered and raised, frames from before
        a core reset), ``+test=overload``
+
+Found after RTL freeze
+----------------------
+
+A bench probe found one more case. It was settled in the specification,
+since the design's behaviour is sound and only the close rule left it out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - minor
+     - The design holds one closed frame for the drain. While it waits, a
+       later frame whose close conditions hold stays open, so after a raise
+       of ``LATE_WINDOW`` it took a hit with lateness 6 that the close rule,
+       under the old window of 5, said to drop as late.
+     - The close rule gains the condition that no other closed frame waits
+       for the drain, and a hit of a frame held open this way across a
+       raise may be taken or dropped as late, with counters and output in
+       agreement.
+     - ``+test=late,queued`` (the held frame's hit taken, and a hit that
+       must still be dropped after the waiting frame has gone)
