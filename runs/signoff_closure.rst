@@ -31,6 +31,47 @@ The one failure was the pending row kept for the record itself. The run wrote ru
 which was committed with the row removed (``7383bc7``), so that later runs compare their figures
 with it.
 
+Closing run
+-----------
+
+With the record committed, the bench's new tests (runs/bench_resets.rst) and the completed close
+rule in place, we cloned main at ``8724f0e`` into an empty folder and ran the whole of ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`` there. The build from synthesis to GDS took 14
+minutes, the whole sign-off run 75 minutes, and the own checks and hand-off views 5 more, 94
+minutes in all. The DEF was the same file as that of the clean rebuild of ``2797e7e``, and
+runs/signoff.csv came out unchanged.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1422 s
+           note: survivor 3 (all): rtl/cluster_tree.sv:199: bit 6 of the value after 'if (covers(border, region) && node_relabel_valid[border]) begin' stuck at 1, ...
+           note: survivor 17 (all): rtl/mbist.sv:139: u_core.u_mbist.read_delay2 is never reset
+           note: survivor 25 (all): rtl/frame_timer.sv:53: u_core.u_frame_timer.frame_delay1 is never reset
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_sustained_mhits_per_s=30 synth_cells=51451 die_area_um2=9.333e+06 core_area_um2=5.4218e+06 cell_area_um2=1.3258e+06 wire_length_um=3.9194e+06 power_mw=63.783 period_ns=8.316 setup_slack_ns=0.28366 hold_slack_ns=0.11669 timed_endpoints=58037 exceptions=23 excepted_endpoints=10672 max_delays_ns=8.316 multicycles=1
+   SIGNOFF PASS hcs_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check of ``make signoff`` passed on the same layout:
+
+.. code-block:: text
+
+   scan shift: PASS, 8 chains of 1524 to 1525 flops with 2 lockups shifted intact at 40 ns on build/layout/final.v in 6 s
+   four state: PASS, no unknown control output in 13400 ns from the fall of rst_n, 156 valid beats, RTL of design.json in 2 s
+   bist netlist: PASS, BIST_INVERT 0x000: BIST_FAIL 0x00000000; BIST_INVERT 0x259: BIST_FAIL 0x00000259, on build/layout/final.v in 96 s
+   PASS utilization 51.0% (cells 1256967 um2, macros 1506501 um2, core 5421819 um2), target 53% within 2.5
+   PASS scan: 8 chains within 10 flops (lengths: 1525 1524 1524 1525 1525 1524 1524 1524)
+   sram_slack: PASS 860 SRAM pins on 10 macros, worst 0.589 ns at u_core.gen_bank[3].u_frame_bank.u_sram.u_macro/B_DOUT[26], limit 0.420 ns
+   hold buffer area: PASS 1331 hold cells, 19155 um2 of 1317931 um2 of standard cells, 1.45% against 8.0%
+   tm2 spacing: PASS 2242 TopMetal2 shapes, 100 wide parts, 0 close pairs over 50 um, 0 of them on a line wider than 5 um
+   ir drop: PASS VDD 26.6 mV (2.22%) from 6 pads, VSS 23.5 mV (1.96%) from 6 pads, against 2.5%
+
+The floorplan check reads the placed database (51.0% before the tree and repair), sign-off the
+routed one (52.24%). The project's drop estimate is far above sign-off's (0.537% and 0.365%),
+since it takes vectorless activity, about twice the workload's power (runs/ir_drop.rst). Sign-off's
+figure, on the workload, is the one that counts. Against the run on
+``2797e7e``, mutants rose to 27 of 30 over all modules and 20 of 20 in control logic with the new
+tests, and coverage stayed at 100% of lines and branches.
+
 Worst paths
 -----------
 
