@@ -323,8 +323,9 @@ What was run and what was not
 The whole sign-off run on the clean rebuild of commit ``2797e7e`` (run
 record Sign-off closure on a clean rebuild) passed every check of the
 function, logic, timing, layout and decks. It failed only on ``record``,
-whose pending row had nothing left under it and was then removed. These
-parts were left out or are limited.
+whose pending row had nothing left under it and was then removed. The
+closing ``make signoff`` on a clean clone of ``8724f0e`` rebuilt the same
+layout and gave SIGNOFF PASS. These parts were left out or are limited.
 
 * The kit's extra DRC rules were not run. The sign-off configuration sets
   ``[decks] extra_rules = false``, as a release does above 10,000 cells,
