@@ -21,3 +21,4 @@ signoff,signoff_final,0.284,0,0.117,0,0,1325824
 signoff,signoff_closure_clean_rebuild,0.284,0,0.117,0,0,1325824
 signoff,cts_clock_wire_rc_trial_slack_only,0.211,0,0.116,,,
 signoff,signoff_make_signoff_8724f0e,0.284,0,0.117,0,0,1325824
+signoff,release_1_0_8724f0e,0.284,0,0.117,0,0,1325824
