@@ -1,19 +1,68 @@
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOPMETAL1 STRAP PLACE
-# Each VDD and VSS pair of TopMetal1 straps stands close together, and one pair is centred in the
-# gap between the SRAM columns, so that the short rows there reach both supplies.
+# Each VDD and VSS pair of TopMetal1 straps stands close together, VSS to the west, and the pairs
+# repeat at the strap pitch. The offset keeps every strap as far as it can from the west and east
+# edges of the SRAMs inside the core: a strap across an edge meets the SRAM grid's cuts to
+# TopMetal1 with cuts of its own that overlap them. It is searched in steps of 0.01 um, the
+# first of equal ones taken. The short rows in the gap between the SRAM columns must then reach
+# a strap of each supply.
+set core_area [$block getCoreArea]
+set sram_edges {}
 set sram_left {}
 set sram_right {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
-    lappend sram_left [[$inst getBBox] xMax]
-    lappend sram_right [[$inst getBBox] xMin]
+    set box [$inst getBBox]
+    lappend sram_left [$box xMax]
+    lappend sram_right [$box xMin]
+    foreach x [list [$box xMin] [$box xMax]] {
+      if {$x > [$core_area xMin] && $x < [$core_area xMax]} {
+        lappend sram_edges [expr {$x / double($dbu)}]
+      }
+    }
   }
 }
-set column_gap_middle [expr {([tcl::mathfunc::min {*}$sram_left] + [tcl::mathfunc::max {*}$sram_right]) / 2.0 / $dbu}]
+set sram_edges [lsort -unique -real $sram_edges]
 set pair_span [expr {$top_strap_spacing + $top_strap_width}]
-set top_strap_offset [expr {fmod($column_gap_middle - $pair_span / 2.0 - $core_origin, $top_strap_pitch)}]
+set top_strap_offset 0.0
+set best_clearance -1.0
+for {set step 0} {$step < round($top_strap_pitch * 100)} {incr step} {
+  set offset [expr {$step / 100.0}]
+  set clearance $top_strap_pitch
+  foreach centre [list $offset [expr {$offset + $pair_span}]] {
+    foreach edge $sram_edges {
+      set distance [expr {fmod($core_origin + $centre - $edge, $top_strap_pitch)}]
+      if {$distance < 0} {
+        set distance [expr {$distance + $top_strap_pitch}]
+      }
+      set clearance [expr {min($clearance, $distance, $top_strap_pitch - $distance)}]
+    }
+  }
+  if {$clearance > $best_clearance + 1e-9} {
+    set best_clearance $clearance
+    set top_strap_offset $offset
+  }
+}
+set edge_clearance [expr {$best_clearance - $top_strap_width / 2.0}]
+if {$edge_clearance < $sram_row_halo} {
+  error [format "TopMetal1 straps come within %.2f um of an SRAM edge" $edge_clearance]
+}
+set gap_west [expr {[tcl::mathfunc::min {*}$sram_left] / double($dbu) + $sram_row_halo}]
+set gap_east [expr {[tcl::mathfunc::max {*}$sram_right] / double($dbu) - $sram_row_halo}]
+foreach {supply first} [list VSS $top_strap_offset VDD [expr {$top_strap_offset + $pair_span}]] {
+  set reached 0
+  for {set centre [expr {$core_origin + $first}]} {$centre < $gap_east} {set centre [expr {$centre + $top_strap_pitch}]} {
+    if {$centre - $top_strap_width / 2.0 >= $gap_west && $centre + $top_strap_width / 2.0 <= $gap_east} {
+      set reached 1
+    }
+  }
+  if {!$reached} {
+    error "No $supply strap over the rows between the SRAM columns"
+  }
+}
+puts [format "TopMetal1 pairs at a pitch of %.2f um, offset %.2f um, straps %.2f um clear of the SRAM edges" \
+  $top_strap_pitch $top_strap_offset $edge_clearance]
 
 # CORE GRID
 # The ring takes the supply from every pad through the pads' own core rails; Metal5 and
@@ -26,7 +75,7 @@ add_pdn_stripe -grid core -layer Metal5 \
   -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -spacing $top_strap_spacing -offset $top_strap_offset -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -107,9 +107,15 @@ set ring_width 10.0
 set ring_spacing 5.0
 set ring_core_offset 5.0
 set rail_width 0.44
+# TopMetal1 pairs stand 50.4 um apart, so that no cell rail runs more than about 25 um from a
+# stacked via to its supply: at twice that pitch a cluster of busy cells midway between two pairs
+# drew the estimate of static drop above the limit. Each stack from a cell rail is six cuts wide, half
+# the strap, so that the stacks take no more of the Metal2 and Metal4 tracks than the pairs at
+# twice the pitch did with stacks as wide as the strap.
 set top_strap_width 5.0
-set top_strap_pitch 100.8
+set top_strap_pitch 50.4
 set top_strap_spacing 20.0
+set rail_stack_columns 6
 # Metal5 straps run along the rows, so each one is centred between two cell rails: over a rail it
 # would stop that rail's stacked vias to TopMetal1 along the whole row.
 set m5_strap_width 2.0
