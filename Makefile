@@ -195,6 +195,22 @@ ir-drop: $(LAYOUT_DIR)/final.odb
 	@CHECK_DEF='$(LAYOUT_DIR)/final.def' IR_DIR='$(LAYOUT_DIR)/ir' $(call route,scripts/ir_drop.tcl,$(LAYOUT_DIR)/logs/ir_drop.log); \
 	  status=$$?; grep -h '^ir drop:' $(LAYOUT_DIR)/logs/ir_drop.log || status=2; exit $$status
 
+# GRID TRIAL
+# The static drop estimate on the finished layout with its supply grid drawn again from other
+# TopMetal1 settings (TRIAL_PITCH, TRIAL_WIDTH, TRIAL_COLUMNS; see scripts/grid_trial.tcl). It
+# judges a grid before a rebuild and is no check of the layout.
+.PHONY: grid-trial
+TRIAL_DIR := $(LAYOUT_DIR)/grid_trial
+
+grid-trial: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(TRIAL_DIR)
+	@CHECK_DEF='$(LAYOUT_DIR)/final.def' TRIAL_DEF='$(TRIAL_DIR)/grid.def' TRIAL_PITCH='$(TRIAL_PITCH)' \
+	  TRIAL_WIDTH='$(TRIAL_WIDTH)' TRIAL_COLUMNS='$(TRIAL_COLUMNS)' \
+	  $(call route,scripts/grid_trial.tcl,$(TRIAL_DIR)/grid.log) || { tail -n 20 $(TRIAL_DIR)/grid.log; exit 2; }
+	@grep -h '^grid trial:' $(TRIAL_DIR)/grid.log
+	@CHECK_DEF='$(TRIAL_DIR)/grid.def' IR_DIR='$(TRIAL_DIR)/ir' $(call route,scripts/ir_drop.tcl,$(TRIAL_DIR)/ir_drop.log); \
+	  status=$$?; grep -h '^ir drop:' $(TRIAL_DIR)/ir_drop.log || status=2; exit $$status
+
 # SRAM PATHS
 # Every SRAM input and read-data path in func keeps the specification's 420 ps of setup slack at
 # the slow corner, timed with the finish stage's extracted parasitics.
