@@ -185,9 +185,12 @@ The pads join their neighbours' supply rails by abutment. The core grid
 * Cell rails on Metal1, 0.44 um wide, along the rows.
 * Horizontal Metal5 straps 2 um wide at a pitch of 98.28 um, each centred
   between two cell rails.
-* Vertical TopMetal1 straps 5 um wide, in VDD and VSS pairs 20 um apart at
-  a pitch of 100.8 um, with one pair centred in the gap between the SRAM
-  columns.
+* Vertical TopMetal1 straps 5 um wide, in VSS and VDD pairs 20 um apart at
+  a pitch of 50.4 um, each strap at least 5.4 um clear of the SRAMs' west
+  and east edges; the rows between the SRAM columns reach a strap of each
+  supply.
+* Cell rails join the TopMetal1 straps through stacked vias six cuts wide
+  (about 2.3 um) at every crossing.
 * Over each SRAM, Metal5 straps 2 um wide at a pitch of 24 um join its
   vertical Metal4 supply stripes to the TopMetal1 straps.
 

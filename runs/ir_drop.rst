@@ -82,11 +82,11 @@ supply pins that the finish stage now puts on the pad bars:
 The estimate takes twice the workload's power and the flow's layer resistances, and it
 stays the pessimistic bound. The sign-off figure is the one that counts.
 
-Release 1.1
------------
+First build of release 1.1
+--------------------------
 
-On the layout of commit ``8265690`` (release 1.1, ``make signoff`` on a clean clone) the own
-estimate fails, and sign-off passes as before:
+On the layout of commit ``8265690`` (the first build of release 1.1, ``make signoff`` on a
+clean clone) the own estimate fails, and sign-off passes as before:
 
 .. code-block:: text
 
@@ -132,3 +132,83 @@ specification's limit is met with the workload's power by sign-off. A grid chang
 estimate whose hot spot comes from an activity figure of twelve transitions a cycle was not
 made; had the workload shown it, more TopMetal1 straps over the upper middle of the core
 would be the next step. The own estimate was not rerun with a capped activity.
+
+That was the state of ``8265690``. The next section replaces the grid.
+
+TopMetal1 pairs at half the pitch
+---------------------------------
+
+The spot lies between two TopMetal1 pairs, 35 to 65 um from the nearest stacks of either
+supply (VSS straps at 1378.3 and 1479.1 um, VDD at 1403.3 and 1504.1 um), and the drop there
+stands 20 to 25 mV above the rest of its row, where the straps are. So most of it is taken
+between the spot and the straps, along the cell rails and in their stacks, not in the straps
+or the ring. Pairs at half the pitch bring every rail within about 25 um of a stack of each
+supply.
+
+``make grid-trial`` (scripts/grid_trial.tcl) draws the grid again on a finished layout with the
+floorplan's own grid script and other TopMetal1 settings, takes the signal wiring out, and runs
+the same estimate on it. On the layout of ``8265690`` (the 1.1 build above, 2.92% and 2.58% as
+built), with the pairs' offset searched as described below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch of the pairs
+     - Strap width
+     - Cuts across a rail's stack
+     - VDD
+     - VSS
+   * - 100.8 um
+     - 5 um
+     - 12 (as wide as the strap)
+     - 2.99%, fails
+     - 2.20%
+   * - 50.4 um
+     - 5 um
+     - 12
+     - 1.21%
+     - 1.41%
+   * - 50.4 um
+     - 2.5 um
+     - 6
+     - 1.56%
+     - 1.67%
+   * - 50.4 um
+     - 5 um
+     - 6
+     - 1.23%
+     - 1.48%
+
+The offset alone does not help (first row). Every stack from a cell rail blocks the Metal2 and
+Metal4 tracks under it at each rail, so stacks as wide as the strap at half the pitch would
+take twice the vertical tracks that the grid took before. Stacks of six cuts (about 2.3 um)
+at half the pitch take the same share as before and give almost the drop of full stacks, so
+the flow takes the last row: pairs at 50.4 um, straps 5 um wide, stacks of six cuts
+(``top_strap_pitch`` and ``rail_stack_columns`` in flow/settings.tcl).
+
+The first build with these settings kept the old offset, one pair centred between the SRAM
+columns. At half the pitch that put a VDD strap across the east edge of the west column
+(1048.37 um) and a VSS strap across the west edge of the east column (1128.48 um), where its
+cuts to Metal5 met the SRAM grid's: detailed routing ended with 60 violations, 33 TopVia1 cut
+spacing, 22 TopVia1 cut shorts and 5 Metal5 spacing, all at those two edges. The grid script
+now searches the offset, in steps of 0.01 um, for the largest clearance from the SRAMs' west
+and east edges inside the core: 47.79 um, every strap at least 5.40 um clear. It stops with an
+error if a strap comes within the row halo (2 um) of an edge, or if the rows between the
+SRAM columns miss a strap of either supply. Both were seen to fail: a trial at a pitch of
+30.24 um stops with "TopMetal1 straps come within 0.18 um of an SRAM edge", and one at
+120.96 um with "No VDD strap over the rows between the SRAM columns", each writing no DEF.
+
+Rebuilt with the searched offset (commit ``e809c4b``, ``make finish THREADS=8`` in the working
+tree's build), detailed routing ended clean, global routing left 639 gcell edges over the
+adjusted capacity by 1,155 tracks, all with free tracks (616 and 1,055 on the first 1.1
+build), and the own checks gave:
+
+.. code-block:: text
+
+   ir drop: PASS VDD 14.9 mV (1.24%) from 6 pads, VSS 16.6 mV (1.38%) from 6 pads, against 2.5%
+   sram_slack: PASS 860 SRAM pins on 10 macros, worst 0.513 ns at u_core.gen_sort_buffer[1].u_sort_buffer.u_sram.u_macro/B_DOUT[26], limit 0.420 ns
+   hold buffer area: PASS 1347 hold cells, 18456 um2 of 1329003 um2 of standard cells, 1.39% against 8.0%
+
+The finish stage's extracted figures after its ECO were setup +0.271 ns (bist, slow, the BIST
+data path into ``A_BIST_DIN`` of sort buffer 0 through hold cells) and hold +0.088 ns (fast).
+The whole sign-off run of release 1.1 on a clean clone is in run record Release 1.1.

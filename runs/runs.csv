@@ -31,3 +31,6 @@ finish,finish_platform_wire_rc_extracted_before_eco,0.583,,-0.034,,0,
 finish,finish_platform_wire_rc_eco_extracted,0.573,0,0.074,,0,1322518
 signoff,signoff_make_signoff_8265690_libs_ref_0p1p4,0.573,0,0.074,0,0,1330362
 signoff,release_1_1_8265690,0.573,0,0.074,0,0,1330362
+route,route_grid_50p4_centred_offset,0.493,,-0.108,0,60,
+route,route_grid_50p4_searched_offset,0.572,,-0.092,0,0,
+finish,finish_grid_50p4_eco_extracted,0.271,0,0.088,,0,1329003
