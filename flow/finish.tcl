@@ -97,14 +97,40 @@ proc worst_slacks {} {
   return [list $setup $hold]
 }
 
-# Slew, capacitance and fanout misses, but for the pads' board side, whose load is the board's.
+# STATIC NETS
+# The ports that every mode holds (static_ports) drive nets to which the timer gives no slew while
+# the case analysis stands, so no check or repair would see a slow edge there; sign-off judges
+# their slew all the same. Their case analysis is lifted in every mode while those nets are
+# checked or repaired, and each mode's constraints are read again afterwards, which puts back
+# exactly what was there.
+set static_ports {test_mode scan_en}
+proc lift_static_ports {} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::static_ports]
+  }
+}
+proc restore_constraints {} {
+  foreach mode $::timing_modes {
+    read_sdc -mode $mode [file join $::constraints_dir $mode.sdc]
+  }
+}
+
+# Slew, capacitance and fanout misses, but for the pads' board side, whose load is the board's,
+# with the case analysis and, for the static ports' nets, without it.
 proc electrical_misses {stage} {
-  with_output_to_variable text {
+  with_output_to_variable held {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
+  lift_static_ports
+  with_output_to_variable lifted {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  restore_constraints
   set misses {}
-  foreach line [split $text "\n"] {
-    if {[string match *VIOLATED* $line] && [regexp {^(\S+)} $line -> pin] && ![string match */pad $pin]} {
+  foreach line [split "$held\n$lifted" "\n"] {
+    if {[string match *VIOLATED* $line] && [regexp {^(\S+)} $line -> pin] && ![string match */pad $pin] && \
+        $pin ni $misses} {
       lappend misses $pin
     }
   }
@@ -144,6 +170,9 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $ele
   set_dont_touch [get_nets -of_objects [get_ports *]]
   if {$electrical_before > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_capacitance_margin
+    lift_static_ports
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_capacitance_margin
+    restore_constraints
   }
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
