@@ -34,3 +34,5 @@ signoff,release_1_1_8265690,0.573,0,0.074,0,0,1330362
 route,route_grid_50p4_centred_offset,0.493,,-0.108,0,60,
 route,route_grid_50p4_searched_offset,0.572,,-0.092,0,0,
 finish,finish_grid_50p4_eco_extracted,0.271,0,0.088,,0,1329003
+signoff,signoff_make_signoff_e80368c_grid_50p4,0.271,0,0.088,0,0,1336863
+finish,finish_static_nets_eco_extracted,0.270,0,0.088,,0,1329008
