@@ -211,4 +211,31 @@ build), and the own checks gave:
 
 The finish stage's extracted figures after its ECO were setup +0.271 ns (bist, slow, the BIST
 data path into ``A_BIST_DIN`` of sort buffer 0 through hold cells) and hold +0.088 ns (fast).
-The whole sign-off run of release 1.1 on a clean clone is in run record Release 1.1.
+Release 1.1 is the build of ``26341cc``, which has this grid and a finish stage that also
+repairs the nets of the held test ports (run record Release 1.1). On its clean clone,
+``make signoff`` gave the same estimate and sign-off measured, at the workload's power:
+
+.. code-block:: text
+
+   ir drop: PASS VDD 14.9 mV (1.24%) from 6 pads, VSS 16.6 mV (1.38%) from 6 pads, against 2.5%
+   pass total: 65 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+   pass drop/VDD: 0.394 % (at most 2.5), 4.73 mV at _060714_ (2279.63, 1553.25)
+   pass drop/VSS: 0.25658 % (at most 2.5), 3.08 mV at clkbuf_6_26_0__000658_ (2097.08, 1587.9)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Own estimate (vectorless)
+     - Sign-off (workload)
+   * - 1.0 (``8724f0e``)
+     - 2.22% / 1.96% at 136 mW
+     - 0.537% / 0.365% at 63.8 mW
+   * - First 1.1 build (``8265690``)
+     - 2.92% / 2.58% at 143 mW, fails
+     - 0.529% / 0.352% at 64.5 mW
+   * - Release 1.1 (``26341cc``)
+     - 1.24% / 1.38% at 144 mW
+     - 0.394% / 0.257% at 65.0 mW
+
+Figures are VDD / VSS.
