@@ -10,7 +10,7 @@ and RTL freeze).
 
 Unless another run is named, the layout figures come from release 1.1,
 the layout that ``make signoff`` built on a clean clone of commit
-``8265690`` (run record Release 1.1). Its timing is signed off on the kit's
+``26341cc`` (run record Release 1.1). Its timing is signed off on the kit's
 own standard-cell Liberty (libs.ref, revision 0.1.4, November 2025) at the
 slow, typical and fast corners. The hand-off Liberty models, their notes,
 the SPEF and the timing reports come from the same Liberty files and from
@@ -205,18 +205,18 @@ supply pads:
      - Worst static drop
      - Limit
    * - VDD
-     - 0.529% (6.35 mV)
+     - 0.394% (4.73 mV)
      - 2.5%
    * - VSS
-     - 0.352% (4.22 mV)
+     - 0.257% (3.08 mV)
      - 2.5%
 
-The power on that run was 64.48 mW, on the run ``test=workload,seed=1``
+The power on that run was 65.0 mW, on the run ``test=workload,seed=1``
 in mode func at the corner ``typ_1p20V_25C`` (run record Static IR drop,
-section Release 1.1). Release 1.0 read 0.537% and 0.365% at 63.78 mW. The
-project's own vectorless estimate, at 143 mW, reads 2.92% and 2.58% on
-release 1.1 and fails its 2.5% limit, at a spot where its propagated
-activity reaches twelve transitions a core cycle (same record).
+section TopMetal1 pairs at half the pitch). Release 1.0 read 0.537% and
+0.365% at 63.78 mW, on TopMetal1 pairs at twice the pitch. The project's
+own vectorless estimate, at 144 mW, reads 1.24% and 1.38% on release 1.1
+(same record).
 
 Clocks and resets
 -----------------
@@ -344,11 +344,11 @@ The tester's budgets for scan shift are given in the test note
 What was run and what was not
 -----------------------------
 
-``make signoff`` on a clean clone of ``8265690`` gave SIGNOFF PASS with
+``make signoff`` on a clean clone of ``26341cc`` gave SIGNOFF PASS with
 every check of the function, logic, timing, layout and decks, and the
-release bars passed on the same build (run record Release 1.1). Of the
-project's own checks in that run, all passed but the vectorless IR-drop
-estimate. These parts were left out or are limited.
+release bars passed on the same build (run record Release 1.1). Every one
+of the project's own checks passed in that run. These parts were left out
+or are limited.
 
 * The kit's extra DRC rules were not run. The sign-off configuration sets
   ``[decks] extra_rules = false``, as a release does above 10,000 cells,
@@ -371,8 +371,6 @@ Open items
 These stand open in the README's status.
 
 * The kit's extra DRC rules have not been run.
-* The project's own vectorless IR-drop estimate fails on release 1.1
-  (2.92% on VDD), while sign-off's drop at the workload's power passes.
 * The monitor is merged at tape-out, with the supply, pads, fill and
   checks listed above.
 * No scan capture patterns exist yet, and capture is not timed.

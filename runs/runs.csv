@@ -36,3 +36,5 @@ route,route_grid_50p4_searched_offset,0.572,,-0.092,0,0,
 finish,finish_grid_50p4_eco_extracted,0.271,0,0.088,,0,1329003
 signoff,signoff_make_signoff_e80368c_grid_50p4,0.271,0,0.088,0,0,1336863
 finish,finish_static_nets_eco_extracted,0.270,0,0.088,,0,1329008
+signoff,signoff_make_signoff_26341cc_release_1_1,0.270,0,0.088,0,0,1336868
+signoff,release_1_1_26341cc,0.270,0,0.088,0,0,1336868
