@@ -1,10 +1,14 @@
 include = "signoff/hcs_chip.limits.toml"
 design = "design.json"
 
+# A trial layout in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/hcs_chip.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
