@@ -509,3 +509,29 @@ on ``link(k mod 6)_data[k div 6]`` and leaves on ``out_data[k]``. Scan shift
 runs at 25 MHz with ``scan_en`` high. ``spi_cs_n`` must be low while a
 chain shifts, because it resets the SPI bit counter and shift register, and
 with it high they hold their part of the chain still.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the per-link ``truncated`` counters and the ``ID``
+register. Everything else is as described above for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+     - Release 1.2
+   * - ``ID`` (0x00)
+     - 0x48435301
+     - 0x48435302
+   * - ``truncated`` of link L (0x10 + 8L + 3)
+     - wraps from 0xFFFF to 0
+     - stops at 0xFFFF
+
+A write to the address of a ``truncated`` counter still clears it, also
+when it holds 0xFFFF, and the clear still wins over a truncation in the
+same cycle. Every other counter, ``FRAMES`` and ``CLUSTERS`` included,
+still wraps. Once a link's ``truncated`` counter has stopped, its ``hits``
+no longer equals the hits accepted plus ``late``, ``truncated`` and
+``low_tot``.
