@@ -128,7 +128,7 @@
 +        for (int i = 3; i >= 0; i--) queue_hit_at(2, 4 * step + i, 100, 5, 10, frame_hi(last - 8 * i), last - 8 * i);
 +        reg_write(REG_COUNTERS + 8 * 2 + CNT_TRUNCATED, 0);
 +        reg_read(REG_COUNTERS + 8 * 2 + CNT_TRUNCATED, value);
-+        $display("%0.1f ns: clear %0d core cycles after the last hit's edge: truncated reads %0d", $realtime, step, value);
++        $display("%0.1f ns: clear at step %0d: link 2 truncated reads %0d", $realtime, step, value);
 +        if (value > 1)
 +          fail($sformatf("link 2 truncated reads %0d after a clear at step %0d, expected 0 or 1", value, step));
 +        else if (value == 1 && zeros != 0)
