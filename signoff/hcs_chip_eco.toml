@@ -2,7 +2,7 @@ include = "signoff/hcs_chip.limits.toml"
 name = "hcs_chip-eco"
 
 # Release 1.2, the truncated counters made saturating through the spare cells. Only the design, the
-# netlist, the layout and the two sections after these lines differ from the configuration of 1.1.
+# netlist, the layout, [frozen] and the goals below differ from the configuration of 1.1.
 design = "build/eco/src/design.json"
 
 [files]
@@ -10,7 +10,8 @@ synth = "build/eco/synth/hcs_chip.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
-# The ECO starts from the routed and finished database of 1.1 and may change only the top metals.
+# The ECO starts from the finished database of 1.1 and leaves its cells, clock tree and top metals
+# as they were.
 [frozen]
 start = "build/layout/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
