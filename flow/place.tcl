@@ -149,6 +149,7 @@ if {[file exists flow/scan_stitch.tcl]} {
 foreach flop $pin_registers {
   $flop setPlacementStatus PLACED
 }
+source flow/spares.tcl
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
