@@ -423,6 +423,195 @@ verdict [expr {[llength $lengths] == $chain_count && $spread >= 0 && $spread <= 
   && $chained == $scan_flops}] \
   "scan: $chain_count chains within $chain_spread flops (lengths: $lengths)"
 
+# SPARE CELLS
+# A cluster's cells are named spare_<cluster>_<master without sg13g2_>_<index>, its ties
+# spare_<cluster>_tielo_0 and spare_<cluster>_tiehi_0 on the nets spare_<cluster>_low and _high.
+set spare_mix {
+  inv_1 2 buf_2 1 nand2_1 2 nor2_1 2 nand3_1 1 nor3_1 1 nand4_1 1 nor4_1 1
+  a21oi_1 1 o21ai_1 1 mux2_1 1 xor2_1 1 dfrbp_1 1 tielo 1 tiehi 1
+}
+set spare_distance 200.0
+set register_patterns {sg13g2_*df* sg13g2_dlh* sg13g2_dll*}
+
+set clusters [dict create]
+set misnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_(\d{2,3})_(.+)_(\d+)$} $name -> cluster kind index] || "sg13g2_$kind" ne $master} {
+    lappend misnamed $name
+    continue
+  }
+  dict lappend clusters $cluster $inst
+}
+set spare_count 0
+set tie_count 0
+set short_clusters {}
+set bad_ties {}
+foreach cluster [lsort [dict keys $clusters]] {
+  set kinds [dict create]
+  foreach inst [dict get $clusters $cluster] {
+    regexp {^spare_\d+_(.+)_\d+$} [$inst getName] -> kind
+    dict incr kinds $kind
+    if {[string match tie* $kind]} {
+      incr tie_count
+    } else {
+      incr spare_count
+    }
+  }
+  dict for {kind count} $spare_mix {
+    if {![dict exists $kinds $kind] || [dict get $kinds $kind] != $count} {
+      lappend short_clusters $cluster
+      break
+    }
+  }
+  if {[dict size $kinds] != [dict size $spare_mix]} {
+    lappend short_clusters $cluster
+  }
+
+  # Every input on one of the cluster's own tie nets, which nothing else loads, and no output used.
+  set low [$block findNet spare_${cluster}_low]
+  set high [$block findNet spare_${cluster}_high]
+  foreach inst [dict get $clusters $cluster] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && ![string match spare_*_tie* [$inst getName]]} {
+        set ok [expr {$net eq "NULL"}]
+      } else {
+        set ok [expr {$net ne "NULL" && ($net eq $low || $net eq $high)}]
+      }
+      if {!$ok} {
+        lappend bad_ties "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  foreach net [list $low $high] {
+    if {$net eq "NULL"} {
+      lappend bad_ties "spare_${cluster}: no tie net"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+        lappend bad_ties "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set cluster_count [dict size $clusters]
+set short_clusters [lsort -unique $short_clusters]
+set other_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![$master isFiller] && ![string match spare_* [$inst getName]] \
+      && ![regexp {^sg13g2_(tie|fill|decap|antenna)} [$master getName]]} {
+    incr other_cells
+  }
+}
+verdict [expr {$cluster_count > 0 && [llength $misnamed] == 0}] \
+  [format "spares: %d cells and %d tie cells in %d clusters, %.2f%% of %d other cells without ties (misnamed: %s)" \
+    $spare_count $tie_count $cluster_count [expr {100.0 * $spare_count / max($other_cells, 1)}] $other_cells \
+    [lrange $misnamed 0 4]]
+verdict [expr {$cluster_count > 0 && [llength $short_clusters] == 0}] \
+  "spares: every cluster holds the whole mix ([llength $short_clusters] do not: [lrange $short_clusters 0 4])"
+verdict [expr {$cluster_count > 0 && [llength $bad_ties] == 0}] \
+  "spares: inputs on their own cluster's ties, outputs free ([llength $bad_ties] pins not: [lrange $bad_ties 0 4])"
+
+# Cluster centres, each the middle of the box around its cells.
+set centres {}
+dict for {cluster insts} $clusters {
+  set x1 {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+
+set limit [expr {round($spare_distance * $dbu)}]
+set registers 0
+set far {}
+set worst 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  set is_register 0
+  foreach pattern $register_patterns {
+    if {[string match $pattern $master]} {
+      set is_register 1
+    }
+  }
+  if {!$is_register} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest -1
+  foreach centre $centres {
+    set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set worst [expr {max($worst, $nearest)}]
+  if {$nearest < 0 || $nearest > $limit} {
+    lappend far [$inst getName]
+  }
+}
+verdict [expr {$registers > 0 && $cluster_count > 0 && [llength $far] == 0}] \
+  [format "spares: every register within %.0f um of a cluster (%d registers, farthest %.1f um, %d beyond: %s)" \
+    $spare_distance $registers [expr {$worst / double($dbu)}] [llength $far] [lrange $far 0 4]]
+
+# Excluded areas: the monitor keep-out, each SRAM with its halo, and the column gap between the two
+# SRAM columns, which carries the banks' buses.
+set excluded [list [concat $keepout keep-out]]
+set halo [expr {round($sram_row_halo * $dbu)}]
+set column_west [lsort -integer -unique [lmap macro $macros {[$macro getBBox] xMin}]]
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend excluded [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [$macro getName]]
+}
+if {[llength $column_west] == 2} {
+  set gap_west [lindex $column_west 0]
+  foreach macro $macros {
+    if {[[$macro getBBox] xMin] == [lindex $column_west 0]} {
+      set gap_west [expr {max($gap_west, [[$macro getBBox] xMax])}]
+    }
+  }
+  lappend excluded [list $gap_west [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]] \
+    [lindex $column_west 1] [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]] column-gap]
+}
+set intruding {}
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach area $excluded {
+      if {[overlaps $box {*}[lrange $area 0 3]]} {
+        lappend intruding "[$inst getName]:[lindex $area 4]"
+      }
+    }
+  }
+}
+verdict [expr {$cluster_count > 0 && [llength $column_west] == 2 && [llength $intruding] == 0}] \
+  "spares: no spare in the keep-out, an SRAM halo or the column gap ([llength $column_west] SRAM columns; inside: [lrange $intruding 0 4])"
+
 # VERDICT
 if {$failures > 0} {
   puts "floorplan check: $failures failed"
