@@ -287,7 +287,7 @@ signoff: all
 ci-flow: place
 
 # Each CI step runs even when an earlier one fails, and the last line counts them.
-CI_TARGETS := ci-flow equivalence bench early floorplan-check scan-shift four-state bist-netlist
+CI_TARGETS := ci-flow equivalence bench early floorplan-check scan-shift four-state bist-netlist ci-eco
 
 ci:
 	@passed=0; failed=0; \
