@@ -10,13 +10,13 @@ synth = "build/eco/synth/hcs_chip.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
-# The ECO starts from the finished database of 1.1 and leaves its cells, clock tree and top metals
+# The ECO starts from the finished base layout of 1.2 and leaves its cells, clock tree and top metals
 # as they were.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "Metal-only ECO of release 1.2: the truncated counters saturate through spare cells placed in the 1.1 layout."
+reason = "Metal-only ECO of release 1.2: the truncated counters saturate through spare cells placed in the base layout of 1.2."
 
 [[goal]]
 figure = "cells_added"
