@@ -2,7 +2,7 @@ include = "signoff/hcs_chip.limits.toml"
 name = "hcs_chip-eco"
 
 # Release 1.2, the truncated counters made saturating through the spare cells. Only the design, the
-# netlist, the layout, [frozen] and the goals below differ from the configuration of 1.1.
+# netlist, the layout, [frozen] and the goals below differ from the base configuration.
 design = "build/eco/src/design.json"
 
 [files]
