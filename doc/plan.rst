@@ -432,6 +432,188 @@ core ring is on TopMetal2 with 5 um between its lines. Signals route on
 Metal1 to Metal5. Supply pads feed the ring from all four sides. The
 static IR drop was estimated at 5 to 10 mV against the 30 mV (2.5%) limit.
 
+Spare cells
+-----------
+
+From release 1.2 the base layout carries clusters of spare cells, so that a
+later functional change can go in through the metal layers alone. A
+typical change in this design gates an event or a count, or decodes an
+address or a register field: AND and NOR trees up to four inputs wide, a
+select, an inverted or rebuffered copy of a signal, and now and then one
+new register. Each cluster therefore holds 16 cells, with one low and one
+high tie cell of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverted enables and polarities
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long new wire, or a fanout split
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - gating one event by another
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nand4_1``,
+       ``sg13g2_nor4_1``
+     - 1 each
+     - address and state decodes
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an enable folded into an existing term
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a hold path for a register
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a toggle
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - a new register with reset
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the cluster's tied inputs
+
+A cluster is 207 um2, in three rows of about 20 um.
+
+Count
+~~~~~
+
+The final DEF of release 1.1 (``26341cc``) holds 62,340 standard cells
+besides 11,940 tie cells, 1,444 antenna diodes and the fill, where synthesis
+gave 51,451 cells. We aim for 1 to 2% of those 62,340 cells, which is 39 to
+77 clusters.
+
+Distance
+~~~~~~~~
+
+A change wires the spare into the logic it alters, so the spare should
+stand near the registers of that logic. We bound the distance from every
+register of the core to its nearest cluster at 200 um, measured along the
+axes between the cells' centres.
+
+Signal wires are estimated at 2.07 ohm and 0.173 fF per um (the flow
+platform's correlation with extraction, which the layout stages use). At the
+slow corner an ``sg13g2_nand2_1`` output falls through about 6.8 kohm (the
+slope of its delay table between 23 and 39 fF), so each um of wire that it
+drives costs about 1.2 ps. 200 um is 35 fF and 0.24 ns, and the wire's own
+RC adds 7 ps. A change through one spare adds at most two such wires, from
+the tapped net to the spare and from the spare to the register, about
+0.5 ns or 6% of the 8.316 ns period. The weakest outputs of the mix (the
+three- and four-input NOR gates rise through up to 18.5 kohm) take 0.64 ns
+into 200 um, so a long wire goes through the cluster's ``sg13g2_buf_2``
+(2.2 kohm, 0.08 ns). A change on a path with less slack than its new
+wires cost must be timed before it is accepted.
+
+Sites and exclusions
+~~~~~~~~~~~~~~~~~~~~
+
+Sites are laid on a checkerboard with a pitch of 190 um, 10 um inside the
+bound so that legalization can still move a register. With a site at every
+other point of a square grid, the diamonds within 190 um of each site tile
+the plane, so each site reaches 0.072 mm2. The core holds about 3.4 mm2
+outside the SRAM block and the keep-out, so an open lattice would need about
+47 sites. A site is kept only if a register lies within reach. Where the
+lattice falls into an excluded area or beyond the core's edge, registers left
+out of reach get further sites from a 10 um grid on every row line, each
+time the one that reaches most of them, and sites that no register needs
+are then dropped. The lattice is tried at 16 offsets and the one needing
+fewest sites is kept.
+
+Clusters stay out of these areas, which the flow finds from the layout:
+
+* the monitor keep-out (its hard placement blockage),
+* each SRAM with its 2 um halo, and 10 um more at its pin edge, where the
+  capture registers stand,
+* the column gap between the two SRAM columns, over the block's whole
+  height, since it carries every bank's bus north to the run former, with
+  5 um to spare.
+
+Channels A, B and C and the 20 um gaps between rows of SRAMs hold bank
+registers and may hold clusters.
+
+Flow
+~~~~
+
+The spares are added after the scan chains are stitched and the second
+global placement, ahead of electrical repair. They are plain flip-flops
+and gates, so none is swapped to a scan flop or joins a chain. The
+registers are taken at the places that a trial legalization gives them,
+since legalization can move a crowded register over 80 um, and every
+other cell then returns to its global place.
+
+Each cluster is laid legally in three rows around its site and fixed
+there, so that detailed placement moves other cells out of its way. Every
+input, the flop's clock included, is tied to the cluster's low tie cell,
+and the flop's reset to its high tie cell, which a change can also use for
+a constant one. Outputs are left open. A flop with a tied clock is no sink
+of any clock tree. The spares and their tie nets are dont_touch, so that
+repair leaves them, as the electrical repair at placement and the timing
+repair after the tree did. Their power pins are joined with every other
+cell's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Spare cell
+     - ``spare_<cluster>_<cell>_<index>``, such as ``spare_017_nand2_1_1``,
+       with ``<cell>`` the master's name without ``sg13g2_``
+   * - Tie cells
+     - ``spare_<cluster>_tielo_0`` and ``spare_<cluster>_tiehi_0``
+   * - Tie nets
+     - ``spare_<cluster>_low`` and ``spare_<cluster>_high``
+
+Clusters are numbered from 000 at the core's south-west, row by row.
+The floorplan check counts the spares and fails unless every cluster holds
+the whole mix on its own ties with its outputs open, every register lies
+within 200 um of a cluster, and no spare lies in an excluded area.
+
+Results
+~~~~~~~
+
+``make place`` and ``make cts`` on the flow of ``3a1f811``, against the
+release 1.1 layout (``26341cc``) at the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - With spares
+   * - Clusters and spare cells
+     - none
+     - 73 and 1,168 (1.87% of 62,340)
+   * - Farthest register from a cluster
+     - none
+     - 195.5 um
+   * - Utilization after placement (floorplan check)
+     - 51.1%
+     - 51.4%
+   * - Worst func setup after placement, ``core_clk``, slow
+     - +0.595 ns
+     - +0.600 ns
+   * - Sinks on the ``clk_core`` tree
+     - 12,237
+     - 12,237
+   * - Worst func setup and hold after the tree, slow
+     - +0.467 and +0.260 ns
+     - +0.609 and +0.156 ns
+   * - Worst func hold after the tree, fast
+     - +0.100 ns
+     - +0.101 ns
+   * - Hold cells added with the tree
+     - 1,092
+     - 1,108
+   * - Scan chains
+     - 1,524 to 1,525 flops
+     - 1,524 to 1,525 flops
+
 Test
 ----
 
