@@ -1,6 +1,6 @@
 # SETTINGS
-# A site is kept for registers within 190 um (Manhattan), 10 um inside the plan's 200 um, so that
-# legalization and repair can still move a cluster or a register a little.
+# A site is kept for registers within 190 um (Manhattan), 10 um inside the 200 um bound, so that
+# repair and the final legalization can still move a register a little.
 set spare_reach 190.0
 set spare_mix {
   sg13g2_inv_1    2
@@ -170,9 +170,9 @@ proc spare_site_ok {x y} {
 
 # REGISTERS
 # Every register of the core, in buckets of the reach, by the centre of its cell. Legalization
-# moves some registers far from where global placement left them (over 80 um where the link
-# receivers crowd the SRAM block's west edge), so they are taken where a trial legalization puts
-# them, and every cell then goes back to its place.
+# moves some registers far from where global placement left them (a link receiver's register by
+# the west pads ended 277 um from its nearest cluster), so they are taken where a trial
+# legalization puts them, and every cell then goes back to its place.
 set spare_saved {}
 foreach inst [$spare_block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
