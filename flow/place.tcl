@@ -136,6 +136,114 @@ foreach sram [$block getInsts] {
 }
 puts "SRAM pin registers: [llength $pin_registers] placed at their pins"
 
+# SRAM BROADCAST TREES
+# The BIST controller's data, address and control nets reach the same pins of every SRAM, some
+# 2 mm apart. Left to the timing-driven placement's repair, the data net became a chain of twelve
+# buffers from SRAM to SRAM, which the route stage's diodes pushed over the fanout limit and the
+# finish stage's repair then split further. Each net that reaches several SRAMs gets a tree
+# instead, planned from the fixed SRAM pins by halving the widest side of each group until its
+# load fits one buffer, level by level up to the driver. An SRAM pin counts as two loads, for its
+# diode.
+proc pin_centre {pin} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Groups of {pin x y weight} with a total weight of at most limit each.
+proc split_group {members limit} {
+  set total 0
+  foreach member $members {
+    incr total [lindex $member 3]
+  }
+  if {$total <= $limit || [llength $members] < 2} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half 0
+  set cut 0
+  while {$cut < [llength $sorted] - 1 && 2 * ($half + [lindex $sorted $cut 3]) <= $total} {
+    incr half [lindex $sorted $cut 3]
+    incr cut
+  }
+  set cut [expr {max($cut, 1)}]
+  return [concat [split_group [lrange $sorted 0 $cut-1] $limit] [split_group [lrange $sorted $cut end] $limit]]
+}
+
+set broadcast_nets 0
+set broadcast_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set srams {}
+  set sram_pins {}
+  set other_loads 0
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      if {[string match *CLK [[$iterm getMTerm] getName]]} {
+        set clocked 1
+      }
+      lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
+      if {[$inst getName] ni $srams} {
+        lappend srams [$inst getName]
+      }
+    } else {
+      incr other_loads
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {[llength $srams] < 2 || $clocked || $driver eq "NULL"} {
+    continue
+  }
+
+  set members [lmap name $sram_pins {
+    concat [list $name] [pin_centre [get_pins $name]] $broadcast_sram_weight
+  }]
+  while {1} {
+    set load [expr {$other_loads}]
+    foreach member $members {
+      incr load [lindex $member 3]
+    }
+    if {$load <= $broadcast_fanout} {
+      break
+    }
+    set groups [split_group $members $broadcast_fanout]
+    if {[llength $groups] >= [llength $members]} {
+      break
+    }
+    set members {}
+    foreach group $groups {
+      if {[llength $group] == 1} {
+        lappend members [lindex $group 0]
+        continue
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+      set buffer [insert_buffer -buffer_cell $broadcast_buffer -load_pins [get_pins [lmap member $group {lindex $member 0}]] \
+        -location [list $x $y] -buffer_name sram_broadcast -net_name sram_broadcast]
+      lappend members [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]] $x $y 1]
+      lappend broadcast_cells $buffer
+    }
+  }
+  incr broadcast_nets
+}
+puts "SRAM broadcast trees: [llength $broadcast_cells] buffers on $broadcast_nets nets"
+
+# The timing-driven placement's own repair takes out buffers that it did not place, so the trees
+# are held until it is done.
+set_dont_touch $broadcast_cells
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -152,8 +260,13 @@ foreach flop $pin_registers {
 source flow/spares.tcl
 
 # ELECTRICAL REPAIR
+# The static ports' nets are repaired in a second pass with their case analysis lifted.
+unset_dont_touch $broadcast_cells
 estimate_parasitics -placement
 repair_design
+lift_static_ports
+repair_design
+restore_constraints
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -164,6 +277,7 @@ global_connect
 estimate_parasitics -placement
 source flow/timing_report.tcl
 write_timing_reports place [lmap mode $timing_modes {string cat $mode _slow}] 0
+write_static_slew place
 
 set timing_report $reports_dir/place_timing.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \

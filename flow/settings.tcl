@@ -59,6 +59,109 @@ proc set_wire_estimates {} {
   puts "Wire estimates: signal $resistance kohm/um, $capacitance pF/um from $::wire_rc_file; clock from [join $::clock_wire_layers { and }]"
 }
 
+# STATIC PORTS
+# Every mode holds these ports by case analysis, so the timer gives their nets no slew and no
+# repair or check sees a slow edge there, while sign-off judges that slew all the same. Their case
+# analysis is lifted in every mode while those nets are repaired or reported. Each mode's
+# constraints are then read again, which puts back exactly what was there.
+set static_ports {test_mode scan_en}
+
+proc lift_static_ports {} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::static_ports]
+  }
+}
+
+proc restore_constraints {} {
+  foreach mode $::timing_modes {
+    read_sdc -mode $mode [file join $::constraints_dir $mode.sdc]
+  }
+}
+
+# The nets of one static port: its own, then on through its pad and every buffer or inverter.
+proc static_port_nets {port} {
+  set nets {}
+  set pending [get_nets -of_objects [get_ports $port]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[get_full_name $net] in [lmap known $nets {get_full_name $known}]} {
+      continue
+    }
+    lappend nets $net
+    foreach load [get_pins -quiet -of_objects $net -filter "direction != output"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || \
+          [string match sg13g2_IOPad* [get_property $cell ref_name]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend pending {*}[get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Worst slew on each static port's nets with the case analysis lifted, over every mode at its first
+# scene (the slow corner), and the pins of those nets with a slew, capacitance or fanout miss. The
+# pad's board side is left out, as the finish stage's check leaves it out.
+proc write_static_slew {stage} {
+  lift_static_ports
+  with_output_to_variable checks {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set missed {}
+  foreach line [split $checks "\n"] {
+    if {[string match *VIOLATED* $line] && [regexp {^(\S+)} $line -> pin]} {
+      lappend missed $pin
+    }
+  }
+  set report [open $::reports_dir/${stage}_static_slew.txt w]
+  puts $report "port nets loads worst_slew_ns worst_pin misses"
+  foreach port $::static_ports {
+    set nets [static_port_nets $port]
+    set loads 0
+    set worst 0.0
+    set worst_pin -
+    set misses 0
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set name [get_full_name $pin]
+        if {[string match */pad $name]} {
+          continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+          incr loads
+        }
+        if {$name in $missed} {
+          incr misses
+        }
+        foreach mode $::timing_modes {
+          set_mode $mode
+          set slew [get_property $pin slew_max]
+          if {![string is double -strict $slew]} {
+            close $report
+            error "no slew at $name in mode $mode"
+          }
+          if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+          }
+        }
+      }
+    }
+    if {$loads == 0 || $worst <= 0.0} {
+      close $report
+      error "static port $port: no loads or no slew on its nets"
+    }
+    puts $report [format "%s %d %d %.3f %s %d" $port [llength $nets] $loads $worst $worst_pin $misses]
+  }
+  close $report
+  restore_constraints
+  puts [exec cat $::reports_dir/${stage}_static_slew.txt]
+}
+
 # FLOORPLAN
 set site_name CoreSite
 # Allowances over the netlist with scan flops and tie cells, as measured on the full netlist:
@@ -130,6 +233,11 @@ set place_density 0.60
 set tie_separation 2.0
 set pin_register_shift 40.0
 set routing_layers Metal2-Metal5
+# The route stage puts an antenna diode at every SRAM input pin, so a broadcast buffer drives at
+# most four of them to stay within the fanout limit of 8 with their diodes.
+set broadcast_buffer sg13g2_buf_4
+set broadcast_fanout 8
+set broadcast_sram_weight 2
 
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
