@@ -107,7 +107,16 @@ foreach mode $timing_modes {
   lappend scenes ${mode}_slow ${mode}_fast
 }
 write_timing_reports cts $scenes 1
+write_static_slew cts
 report_clock_skew > $reports_dir/cts_skew.txt
+with_output_to_variable core_clock {
+  report_clock_latency -clock core_clk -digits 3
+  report_clock_skew -clock core_clk -digits 3
+  report_clock_skew -hold -clock core_clk -digits 3
+}
+set report [open $reports_dir/cts_core_clock.txt w]
+puts $report $core_clock
+close $report
 report_design_area
 
 # OUTPUTS

@@ -97,25 +97,6 @@ proc worst_slacks {} {
   return [list $setup $hold]
 }
 
-# STATIC NETS
-# The ports that every mode holds (static_ports) drive nets to which the timer gives no slew while
-# the case analysis stands, so no check or repair would see a slow edge there; sign-off judges
-# their slew all the same. Their case analysis is lifted in every mode while those nets are
-# checked or repaired, and each mode's constraints are read again afterwards, which puts back
-# exactly what was there.
-set static_ports {test_mode scan_en}
-proc lift_static_ports {} {
-  foreach mode $::timing_modes {
-    set_mode $mode
-    unset_case_analysis [get_ports $::static_ports]
-  }
-}
-proc restore_constraints {} {
-  foreach mode $::timing_modes {
-    read_sdc -mode $mode [file join $::constraints_dir $mode.sdc]
-  }
-}
-
 # Slew, capacitance and fanout misses, but for the pads' board side, whose load is the board's,
 # with the case analysis and, for the static ports' nets, without it.
 proc electrical_misses {stage} {
@@ -142,6 +123,7 @@ proc electrical_misses {stage} {
 
 write_timing_reports eco_before $scenes 1
 write_scene_summary eco_before
+write_static_slew route
 lassign [worst_slacks] setup_before hold_before
 set electrical_before [electrical_misses eco_before]
 puts "Extracted before repair: setup $setup_before ns at the slow corner, hold $hold_before ns, $electrical_before slew, capacitance or fanout misses"
@@ -306,6 +288,15 @@ lassign [worst_slacks] setup_after hold_after
 set electrical_after [electrical_misses final]
 puts "Extracted after repair: setup $setup_after ns at the slow corner, hold $hold_after ns, $electrical_after slew, capacitance or fanout misses"
 report_clock_skew > $reports_dir/final_skew.txt
+write_static_slew final
+with_output_to_variable core_clock {
+  report_clock_latency -clock core_clk -digits 3
+  report_clock_skew -clock core_clk -digits 3
+  report_clock_skew -hold -clock core_clk -digits 3
+}
+set report [open $reports_dir/final_core_clock.txt w]
+puts $report $core_clock
+close $report
 check_antennas -report_file $reports_dir/final_antennas.rpt
 detailed_route -check_only -output_drc $reports_dir/final_drc.rpt
 
