@@ -33,3 +33,21 @@ clock-tree-report:
 	    || { status=2; echo "clock-tree-report: the $$corner run ended without a verdict"; tail -n 5 $$log; }; \
 	done; \
 	exit $$status
+
+# The same report on the tree as the tree stage left it, with placement estimates of the wires, at
+# the slow corner.
+.PHONY: clock-tree-report-cts
+
+clock-tree-report-cts:
+	@test -s $(LAYOUT_DIR)/3_cts.odb || { echo "clock-tree-report-cts: no $(LAYOUT_DIR)/3_cts.odb, run the tree stage first"; exit 1; }
+	@mkdir -p $(CLOCK_TREE_DIR)/reports $(CLOCK_TREE_DIR)/logs
+	@log=$(CLOCK_TREE_DIR)/logs/clock_tree_cts_$(CLOCK_TREE_MODE)_slow.log; \
+	report=$(CLOCK_TREE_DIR)/reports/clock_tree_cts_$(CLOCK_TREE_NAME)slow.txt; \
+	rm -f $$report; status=0; \
+	CORNER=slow MODE='$(CLOCK_TREE_MODE)' CLOCKS='$(CLOCK_TREE_CLOCKS)' PATH_COUNT='$(CLOCK_TREE_PATHS)' \
+	  DATABASE='$(LAYOUT_DIR)/3_cts.odb' PARASITICS=placement CLOCK_TREE_REPORT=$$report \
+	  NAMED_PATHS="$(if $(CLOCK_TREE_NAMED_PATHS),$$(cat $(CLOCK_TREE_NAMED_PATHS)))" \
+	  $(call route,scripts/clock_tree_report.tcl,$$log) || status=1; \
+	grep -h -e '^FAIL' -e '^clock tree report: ' $$log \
+	  || { status=2; echo "clock-tree-report-cts: the run ended without a verdict"; tail -n 5 $$log; }; \
+	exit $$status
