@@ -1,7 +1,7 @@
 # ECO LAYOUT
 # The metal-only change of release 1.2 on the base's finished layout, with its own checks. The
 # patched sources and netlist come from the ECO include; these defaults stand when it is absent.
-.PHONY: eco-layout eco-netlist eco-compare eco-scan-shift eco-bist eco-four-state eco-layout-checks \
+.PHONY: eco-layout eco-netlist eco-compare eco-paths eco-scan-shift eco-bist eco-four-state eco-layout-checks \
   eco-equivalence eco-tests
 
 ECO_SRC_DIR ?= build/eco/src
@@ -43,6 +43,19 @@ $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.odb scripts/write_netlist.tcl
 eco-compare: $(ECO_LAYOUT_DIR)/final.def
 	$${PYTHON_EXE:-python3} scripts/eco_def_compare.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def \
 	  --rerouted $(ECO_LAYOUT_DIR)/reports/eco_rerouted.txt --report $(ECO_LAYOUT_DIR)/reports/eco_routing_changed.txt
+
+# Worst setup at the slow corner and hold at the fast one into the registers that the ECO feeds,
+# on the base and on the ECO, both written to the ECO folder.
+eco-paths: $(ECO_LAYOUT_DIR)/final.odb
+	@status=0; \
+	for side in base eco; do \
+	  dir=$$(test $$side = base && echo $(LAYOUT_DIR) || echo $(ECO_LAYOUT_DIR)); \
+	  DATABASE=$$dir/final.odb PARASITICS=$$dir/parasitics REPORT=$(ECO_LAYOUT_DIR)/reports/eco_paths_$$side.txt \
+	    $(call route,scripts/eco_paths.tcl,$(ECO_LAYOUT_DIR)/logs/eco_paths_$$side.log) || status=1; \
+	  grep -h '^eco paths:' $(ECO_LAYOUT_DIR)/logs/eco_paths_$$side.log || status=2; \
+	done; \
+	paste -d ' ' $(ECO_LAYOUT_DIR)/reports/eco_paths_base.txt $(ECO_LAYOUT_DIR)/reports/eco_paths_eco.txt; \
+	exit $$status
 
 # OWN TESTS ON THE ECO LAYOUT
 # The chains are the base's, since the change moves no scan pin.
