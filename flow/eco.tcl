@@ -81,19 +81,6 @@ proc scene_summary {stage} {
   return $summary
 }
 
-set static_ports {test_mode scan_en}
-proc lift_static_ports {} {
-  foreach mode $::timing_modes {
-    set_mode $mode
-    unset_case_analysis [get_ports $::static_ports]
-  }
-}
-proc restore_constraints {} {
-  foreach mode $::timing_modes {
-    read_sdc -mode $mode [file join $::constraints_dir $mode.sdc]
-  }
-}
-
 # Slew, capacitance and fanout misses but for the pads' board side, with the case analysis and,
 # for the static ports' nets, without it.
 proc electrical_misses {stage} {
