@@ -10,7 +10,9 @@ The layout behind every figure here is a trial base, not a committed one. We rou
 finished the placed and clock-tree layout with spares (72 clusters) through the route and
 finish stage scripts, on a working tree at commit 360697d that also held the uncommitted
 spare-cell placement and stage changes. The ECO ran from ``flow/eco.tcl`` as committed in
-89ff06b. Every figure must be taken again on the committed 1.2 base.
+89ff06b, and the stage of 06888d5, which takes the static ports' procedures from the settings,
+wrote the same final DEF (sha256 c1be54b6af59...). Every figure must be taken again on the
+committed 1.2 base.
 
 Gate-level change
 -----------------
