@@ -15,15 +15,17 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC_DIR)/rtl/%,$(RTL))
 eco-src: $(ECO_SRC_DIR)/design.json
 
 $(ECO_SRC_DIR)/inputs.sha: FORCE
-	@scripts/stamp.sh $@ "$(ECO_PATCHES)" design.json $(sort $(wildcard rtl/* tb/*)) $(ECO_PATCHES)
+	@scripts/stamp.sh $@ "$(ECO_PATCHES)" design.json $(sort $(wildcard rtl/* tb/* tests/four_state/*)) $(ECO_PATCHES)
 
 ECO_PATHS := .files |= map($$dir + .) | .bench.files |= map($$dir + .) | .model = $$dir + .model
 
 # Every run starts from a fresh copy, so that no hunk meets a file it has already patched. Fuzz is
 # off, so a hunk whose context has moved fails instead of landing elsewhere.
 $(ECO_SRC_DIR)/design.json: $(ECO_SRC_DIR)/inputs.sha
-	rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/tb $@
+	rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/tb $(ECO_SRC_DIR)/tests $@
+	mkdir -p $(ECO_SRC_DIR)/tests
 	cp -R rtl tb design.json $(ECO_SRC_DIR)/
+	cp -R tests/four_state $(ECO_SRC_DIR)/tests/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "patch -p1 < $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC_DIR) -i $(CURDIR)/$$patch \

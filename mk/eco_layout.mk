@@ -66,7 +66,8 @@ eco-bist: $(ECO_LAYOUT_DIR)/final.v
 	SIMULATE='$(simulate)' tclsh tests/bist_netlist/run.tcl $< $(TEST_DIR)/eco_bist
 
 eco-four-state: $(ECO_SRC_DIR)/design.json
-	SIMULATE='$(simulate)' tclsh tests/four_state/run.tcl $< $(TEST_DIR)/eco_four_state
+	SIMULATE='$(simulate)' tclsh tests/four_state/run.tcl $< $(TEST_DIR)/eco_four_state \
+	  $(ECO_SRC_DIR)/tests/four_state/four_state_tb.sv
 
 # The base's layout checks, each run on the ECO folder by a sub-make that takes the finished files
 # as they are, so that it never starts a flow stage there.

@@ -4,11 +4,13 @@ package require json
 set test "four state"
 set design [expr {$argc > 0 ? [lindex $argv 0] : "design.json"}]
 set work_dir [expr {$argc > 1 ? [lindex $argv 1] : "build/tests/four_state"}]
+set bench [expr {$argc > 2 ? [lindex $argv 2] : "tests/four_state/four_state_tb.sv"}]
 set limit_s 600
 
 set command [simulator_command $test]
 set models [kit_models $test 1]
 require_file $test $design
+require_file $test $bench
 
 # RTL FILES
 # The RTL comes from the design description, so that the bench reads what sign-off reads.
@@ -24,7 +26,7 @@ set sources [dict get $description files]
 foreach source $sources {
   require_file $test $source
 }
-lappend sources tests/four_state/four_state_tb.sv
+lappend sources $bench
 
 # SIMULATION
 set file_list $work_dir/files.f
