@@ -17,7 +17,7 @@ and the change is kept here as patches on them.
        while the counter reads 0xFFFF, and ``CHIP_ID`` is 0x48435302
    * - ``bench.patch``
      - the reference model stops the ``truncated`` counts at 0xFFFF, the
-       bench expects the new ``ID``, and the tests ``clears`` and
+       bench and the four-state test expect the new ``ID``, and the tests ``clears`` and
        ``saturation`` are chained after ``registers`` and ``stalls`` in the
        run list of design.json (tb/README.rst in the patched copy)
 
