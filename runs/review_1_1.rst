@@ -16,11 +16,11 @@ over the spare cells of ``5e83905``:
 * ``make route`` and ``make finish`` in a folder of our own with the flow as committed, spares
   included.
 
-Synthesis was shared and not run again. Where a figure below is for one named path, it comes from
-an ad hoc session of the router, not kept in the repository, that reads a stage's database, times the bist mode at the slow corner
-with the stage's own parasitics (placement estimates after placement and after the tree, the
-extraction of the routed layout, the extraction of the finished layout), and prints the path
-with its depth and its count of buffers.
+Synthesis was shared and not run again. Where a figure below is for one named path, it comes
+from an ad hoc session of the router, not kept in the repository, that reads a stage's database,
+times the bist mode at the slow corner with the stage's own parasitics (placement estimates
+after placement and after the tree, the extraction of the routed layout, the extraction of the
+finished layout), and prints the path with its depth and its count of buffers.
 
 BIST write data
 ---------------
@@ -36,11 +36,11 @@ next one, fourteen buffers and inverters from the register to sort buffer 0. Pla
 ``repair_design`` kept it, since every buffer was within the fanout limit of 8.
 
 The route stage then puts an antenna diode at every SRAM input pin. Each chain buffer gained one
-load a pin and drove 11 or 12, over the limit. The tree stage's repair had run before the
-diodes and saw nothing. The finish stage's check found these among its
-misses (most of the 69 pins in ``eco_before_electrical.txt`` of 1.1 are ``rebuffer*``
-drivers), and its first ``repair_design`` pass, with the case analysis in place, split every chain buffer with a
-``fanout*`` buffer and sized the chain down:
+load a pin and drove 11 or 12, over the limit. The tree stage's repair had run before the diodes
+and saw nothing. The finish stage's check found these among its misses (most of the 69 pins in
+``eco_before_electrical.txt`` of 1.1 are ``rebuffer*`` drivers), and its first ``repair_design``
+pass, with the case analysis in place, split every chain buffer with a ``fanout*`` buffer and
+sized the chain down:
 
 .. code-block:: text
 
