@@ -574,6 +574,23 @@ The floorplan check counts the spares and fails unless every cluster holds
 the whole mix on its own ties with its outputs open, every register lies
 within 200 um of a cluster, and no spare lies in an excluded area.
 
+ECO size
+~~~~~~~~
+
+We plan for a change of the size of release 1.2's: a handful of gates for
+each of up to six registers of one unit, such as a count held at its top
+value or an address decoded, and one or two gates for a constant. That
+change takes 79 spares in 11 clusters (ECO record of release 1.2), 6.9% of
+the spares, so the other clusters stay free for later changes and for
+timing repair with the spare buffers.
+
+A change of S spares in C clusters rewires at most S new output nets, the
+existing nets that its inputs tap, and the tie-low net of each cluster it
+uses. The mix has 39 inputs over its 16 cells, under 2.5 a spare, so the change
+touches at most S + 2.5 S + C nets. For S = 79 and C = 11 that is 288.
+The detailed router may also move the wires of a few nets next to them,
+so the ECO's sign-off configuration bounds ``nets_rerouted`` at 300.
+
 Results
 ~~~~~~~
 
