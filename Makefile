@@ -3,6 +3,8 @@ THREADS := 4
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# The stage scripts read both from the environment.
+export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 
