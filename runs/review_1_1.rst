@@ -143,6 +143,28 @@ a BIST compare, ``u_csr.bist_invert[1]`` to ``u_mbist.fail[1]`` (nine cells, one
 0.165 ns after the finish stage, against 1.437 ns on the 1.1 layout and 1.217 ns without
 spares. We have not traced why spares and trees together cost that path 1 ns.
 
+The path itself, read on the finished layout of ``b8ea054`` (bist mode, slow corner, the finish
+stage's extraction, in a session of the router outside the repository), runs 680 um along the
+axes from ``bist_invert[1]`` in the register file to ``fail[1]`` in the BIST controller through
+cells too small for their wires. An ``sg13g2_xnor2_1`` drives 111 fF with a 1.44 ns slew, an
+``sg13g2_inv_1`` from placement's repair drives 151 fF, and an ``sg13g2_a21oi_2`` 263 fF, which
+together take 3.9 ns of the 7.1 ns path:
+
+.. code-block:: text
+
+   1    0.004    0.057    0.289    0.289 ^ u_core.u_csr.bist_invert[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   4    0.198    0.630    0.539    0.828 ^ rebuffer24731/X (sg13g2_buf_2)
+   1    0.111    1.439    1.391    2.276 ^ _062941_/Y (sg13g2_xnor2_1)
+   4    0.151    1.046    1.413    3.720 v rebuffer27836/Y (sg13g2_inv_1)
+   1    0.263    1.276    1.302    6.767 v _062972_/Y (sg13g2_a21oi_2)
+                                     0.304   slack (MET)
+
+That session timed the ideal clock and gives +0.304 ns; with the built tree the finish stage
+gives +0.165 ns. The finish stage repairs setup only below its margin of 0.05 ns, so it leaves
+these cells as they are. Sign-off's slack, electrical and clocks checks (``--only`` on the
+layout of ``b8ea054``) pass, with a setup slack of +0.164 ns and a ``core_clk`` skew of
+0.699 ns.
+
 The finish stage still split tree buffers without spares: its check found 31 fanout misses, most
 on ``sram_broadcast*`` drivers with six SRAM pins and six diodes. Placement had left each of them
 at three SRAM pins or fewer. The tree stage's setup repair reworks nets even where slack is met
@@ -292,12 +314,14 @@ What is left
 ------------
 
 * With spares, the BIST compare path ``u_csr.bist_invert[1]`` to ``u_mbist.fail[1]`` ends the
-  finish stage at +0.165 ns, below 1.1's +0.368 ns in func. Its cause is not known.
+  finish stage at +0.165 ns, below 1.1's +0.368 ns in func, through small cells on 680 um of
+  wire. Why placement puts its ends that far apart with spares is not known.
 * The tree stage's setup repair still merges broadcast leaves, which the finish stage then
   splits (31 fanout misses without spares). Holding the trees through it is not taken, for the
   reason above.
 * The routed slews on the static nets are 1.0 to 1.3 ns against 0.26 ns estimated at
   placement, within the limit but not explained.
 * The clock tree report on the finished layout fails on 76 nets without parasitics.
-* Sign-off was not run on either build, so its slack, electrical and clocks checks have not
-  judged them.
+* Sign-off was not run on the two builds above. Its slack, electrical and clocks checks passed
+  on the layout of ``b8ea054``, which has the spares and both fixes; release 1.2 gives the whole
+  run.
