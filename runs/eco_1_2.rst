@@ -6,13 +6,13 @@ no cell added, removed, moved or resized. Each link's ``truncated`` counter stop
 instead of wrapping, and a read of the ID register returns 0x48435302. The stage is
 ``flow/eco.tcl``, run by ``make eco-layout``, and its checks are in ``mk/eco_layout.mk``.
 
-The layout behind every figure here is a trial base, not a committed one. We routed and
-finished the placed and clock-tree layout with spares (72 clusters) through the route and
-finish stage scripts, on a working tree at commit 360697d that also held the uncommitted
-spare-cell placement and stage changes. The ECO ran from ``flow/eco.tcl`` as committed in
-89ff06b, and the stage of 06888d5, which takes the static ports' procedures from the settings,
-wrote the same final DEF (sha256 c1be54b6af59...). Every figure must be taken again on the
-committed 1.2 base.
+The figures below come from the base layout of release 1.2 and its ECO as ``make`` built them
+from ``b8ea054`` (stage logs and reports in the build folder, not committed). The clean build of
+``211aa89`` that ``make signoff`` ran for the release wrote a byte-identical base DEF and ECO DEF
+(compared with ``cmp``), so every figure holds for it too. The ECO's whole sign-off run is in the
+release record (Release 1.2). A first version of this record came from a trial base routed from
+an uncommitted working tree, on which scan shift had failed in the base already; that base was
+not kept.
 
 Gate-level change
 -----------------
@@ -62,9 +62,10 @@ function.
 Spares used
 -----------
 
-Of 1,152 spares, 79 were used, in 11 clusters. Links 2, 3 and 4 took 10 or 11 of their 12
-gates from one cluster, and links 0 and 1 from two. The counters of link 5 lie further apart,
-and its gates came from five clusters, up to 545 um from the centre of their pins
+Of 1,152 spares, 79 were used, in 10 of the 72 clusters. Links 1 to 4 took all 12 of their gates
+from one cluster each (030, 037, 039 and 036 or 038), and the ID change took its gates from
+clusters 032, 036 and 029. The counters of links 0 and 5 lie further apart, and their gates came
+from up to three clusters, at most 404 um from the centre of the pins each joins
 (``reports/eco_spares.txt``).
 
 .. list-table::
@@ -83,14 +84,32 @@ and its gates came from five clusters, up to 545 um from the centre of their pin
    * - xor2_1
      - 1
 
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+   * - 030, 037, 038, 039
+     - 12 each
+   * - 036
+     - 13
+   * - 047
+     - 9
+   * - 032
+     - 5
+   * - 029
+     - 2
+   * - 021, 048
+     - 1 each
+
 Routing
 -------
 
-The stage rerouted 204 nets: the 79 new ones, the counter bits, events, address and request
-nets that gained or lost a pin, the two old D nets and 11 tie-low nets. The detailed router
-left 15 violations after its first pass and cleared them in the second, moving the wires of 9
-other nets while doing so. Among them are one leaf clock net and three tie-high nets of the
-clusters used. Its check and the antenna check of the ECO layout are empty.
+The stage rerouted 203 nets: the 79 new ones, the counter bits, events, address and request
+nets that gained or lost a pin, the two old D nets and the tie-low nets of the clusters used.
+The detailed router left 14 violations after its first pass, one after the second and none
+after the third, and moved the wires of 9 other nets while doing so. Its check and the antenna
+check of the ECO layout are empty.
 
 ``make eco-compare`` read both final DEFs (``scripts/eco_def_compare.py``):
 
@@ -100,7 +119,7 @@ clusters used. Its check and the antenna check of the ECO layout are empty.
    cells removed: 0
    cells resized: 0
    cells moved: 0
-   nets new: 79, removed: 0, with other pins: 125, with other routing: 134
+   nets new: 79, removed: 0, with other pins: 124, with other routing: 133
    nets changed by the router outside the rerouted list: 9
 
 .. list-table::
@@ -112,29 +131,29 @@ clusters used. Its check and the antenna check of the ECO layout are empty.
      - Added
      - Removed
    * - Metal1
-     - 268,943
-     - 269,022
-     - 119
-     - 40
+     - 268,759
+     - 268,838
+     - 126
+     - 47
    * - Metal2
-     - 604,437
-     - 604,931
-     - 1,458
-     - 964
+     - 603,433
+     - 603,874
+     - 1,366
+     - 925
    * - Metal3
-     - 246,507
-     - 247,244
-     - 1,019
-     - 282
+     - 246,542
+     - 247,269
+     - 1,042
+     - 315
    * - Metal4
-     - 68,018
-     - 68,534
-     - 546
-     - 30
+     - 67,850
+     - 68,346
+     - 528
+     - 32
    * - Metal5
-     - 34,831
-     - 34,983
-     - 155
+     - 35,047
+     - 35,188
+     - 144
      - 3
    * - TopMetal1
      - 2,357
@@ -148,13 +167,15 @@ clusters used. Its check and the antenna check of the ECO layout are empty.
      - 0
 
 Metal1 changes are the router's pin access. A mask change of Metal1 to Metal5 and their vias is
-needed, and the top metals are untouched.
+needed, and the top metals are untouched. Sign-off's frozen check counts 212 rerouted nets, the
+203 of the stage and the router's 9, against the bound of 300 that the plan derives (Himlung-HCS
+plan, section Spare cells).
 
 Timing
 ------
 
 The stage extracts and times the base and the ECO as the finish stage does. The worst slack of
-every scene is unchanged within 17 ps, and there is no slew, capacitance or fanout miss on either
+every scene is unchanged within 2 ps, and there is no slew, capacitance or fanout miss on either
 (``reports/eco_timing.txt``).
 
 .. list-table::
@@ -166,37 +187,37 @@ every scene is unchanged within 17 ps, and there is no slew, capacitance or fano
      - Hold, base (ns)
      - Hold, ECO (ns)
    * - func_slow
-     - 0.611
-     - 0.611
-     - 0.228
-     - 0.228
+     - 0.165
+     - 0.163
+     - 0.227
+     - 0.227
    * - func_fast
-     - 4.943
-     - 4.948
-     - 0.083
-     - 0.083
+     - 4.935
+     - 4.935
+     - 0.091
+     - 0.091
    * - shift_slow
-     - 3.823
-     - 3.840
-     - 0.281
-     - 0.281
+     - 2.080
+     - 2.080
+     - 0.304
+     - 0.304
    * - shift_fast
-     - 6.500
-     - 6.506
-     - 0.099
-     - 0.099
+     - 5.836
+     - 5.836
+     - 0.097
+     - 0.097
    * - bist_slow
-     - 0.261
-     - 0.261
-     - 0.228
-     - 0.228
+     - 0.165
+     - 0.163
+     - 0.227
+     - 0.227
    * - bist_fast
-     - 4.943
-     - 4.948
-     - 0.083
-     - 0.083
+     - 4.935
+     - 4.935
+     - 0.091
+     - 0.091
 
-The registers that the change feeds lose at most 0.98 ns of setup slack and gain hold slack
+The registers that the change feeds lose at most 0.95 ns of setup slack and gain hold slack
 (``make eco-paths``, setup at func_slow, hold at func_fast):
 
 .. list-table::
@@ -207,21 +228,21 @@ The registers that the change feeds lose at most 0.98 ns of setup slack and gain
      - Setup, ECO (ns)
      - Hold, base (ns)
      - Hold, ECO (ns)
-   * - truncated counters, worst link
-     - 3.846
-     - 3.564
-     - 0.226
-     - 0.270
+   * - truncated counters, worst link (5)
+     - 3.441
+     - 3.184
+     - 0.258
+     - 0.320
    * - ID bit 0
-     - 3.181
-     - 2.418
-     - 0.255
-     - 0.428
+     - 3.077
+     - 2.240
+     - 0.247
+     - 0.432
    * - ID bit 1
-     - 2.524
-     - 1.548
-     - 0.261
-     - 0.473
+     - 2.233
+     - 1.285
+     - 0.257
+     - 0.476
 
 No repair was needed, so no buffer spare was used. The stage has no repair of its own and fails
 on any negative slack or added electrical miss.
@@ -237,31 +258,33 @@ Checks
      - Wall time
    * - ``make eco-layout``
      - ECO passed, GDS written
-     - 643 s
+     - 8.8 min, 7 of them the GDS merge and fill
    * - ``make eco-compare``
      - PASS
-     - 43 s
+     - under a minute
    * - ``make eco-equivalence``
      - EQUIVALENT (exit 0) against the patched RTL, ``scan_en`` and ``test_mode`` held at 0
-     - 28 s
-   * - ``make eco-bist``
-     - PASS
-     - 40 s
-   * - ``make eco-layout-checks``
-     - PASS (hold cells 1.29%, TopMetal2 spacing, drop 1.30% and 1.03%, SRAM slack 0.611 ns)
      - 22 s
    * - ``make eco-scan-shift``
-     - FAIL, 4 of 8 chains intact
-     - 4 s
+     - PASS, 8 chains of 1,524 to 1,525 flops with 2 lockups
+     - 3 s
+   * - ``make eco-bist``
+     - PASS
+     - 37 s
    * - ``make eco-four-state``
-     - FAIL, ID read 0x48435302, not 0x48435301
+     - PASS on the patched RTL, with the bench's expected ID raised by the patch
      - 1 s
+   * - ``make eco-layout-checks``
+     - PASS (hold cells 1.26%, TopMetal2 spacing, drop estimate 1.28% and 1.12%, SRAM slack
+       0.512 ns)
+     - under a minute
 
-The scan shift fails the same way on the base before the ECO (chains 1 to 4, same bit counts).
-The placed netlist of the same base passes it and its clock-tree netlist fails it, so the chains
-break in the clock-tree stage of the trial base. The four-state bench compares the ID with the
-1.1 value, which the patches of 1.2 do not change. Both misses stay listed until the base and the
-bench are fixed. Neither sign-off nor the kit's DRC and LVS decks were run on the ECO layout.
+Sign-off's frozen, equiv, structure and size checks passed on this ECO layout in a ``--only``
+run ahead of the release (frozen 9 of 9 items, ``nets_rerouted`` 212). In that run the goals on
+the four cell counts and on ``nets_rerouted`` passed, and the two goals whose figures come from
+checks left out (bench rate and die area) failed for want of a figure. The whole run
+is in the release record. Before the four-state bench was added to the patches, the test failed
+on the ECO with ``ID read 0x48435302, not 0x48435301``, so it does read the new value.
 
 The checks were seen to fail on bad inputs:
 
