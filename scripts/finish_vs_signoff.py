@@ -92,10 +92,13 @@ def read_report(path):
     return report
 
 
-def report_def_hash(report, path):
-    entries = [(name, value) for name, value in report["inputs"].items() if name.endswith("final.def")]
+# An ECO's report also names the base's final DEF, its frozen start, so the layout's own DEF is
+# looked up by its path.
+def report_def_hash(report, path, def_path):
+    entries = [(name, value) for name, value in report["inputs"].items()
+               if os.path.normpath(name) == os.path.normpath(def_path)]
     if len(entries) != 1:
-        fail(f"{path} names {len(entries)} inputs ending in final.def, not one")
+        fail(f"{path} names {def_path} as an input {len(entries)} times, not once")
     name, value = entries[0]
     if not isinstance(value, str) or not re.fullmatch(r"[0-9a-f]{64}", value):
         fail(f"{path}: the hash of {name} is not a sha256: {value!r}")
@@ -196,7 +199,7 @@ def main():
     scenes = read_scenes(scenes_path)
     report = read_report(arguments.report)
 
-    def_name, def_hash = report_def_hash(report, arguments.report)
+    def_name, def_hash = report_def_hash(report, arguments.report, def_path)
     layout_hash = file_hash(def_path)
     if layout_hash != def_hash:
         fail(f"{arguments.report} timed {def_name} with sha256 {def_hash}, but {def_path} has {layout_hash}, "

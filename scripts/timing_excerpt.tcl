@@ -91,9 +91,13 @@ foreach section {figures inputs} {
   }
 }
 
-set def_inputs [dict filter [dict get $signoff inputs] key *final.def]
+# An ECO's report also names the base's final DEF, its frozen start, so the layout's own DEF is
+# looked up by its path.
+set def_inputs [dict filter [dict get $signoff inputs] script {name hash} {
+  expr {[file normalize $name] eq [file normalize $layout_def]}
+}]
 if {[dict size $def_inputs] != 1} {
-  error "$signoff_report names [dict size $def_inputs] inputs ending in final.def, not one"
+  error "$signoff_report names $layout_def as an input [dict size $def_inputs] times, not once"
 }
 lassign $def_inputs def_name def_hash
 if {![regexp {^[0-9a-f]{64}$} $def_hash]} {
