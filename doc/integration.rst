@@ -8,15 +8,35 @@ in the interface document (Himlung-HCS interface), and the floorplan is
 derived in the implementation plan (Himlung-HCS plan, sections Floorplan
 and RTL freeze).
 
-Unless another run is named, the layout figures come from release 1.1,
-the layout that ``make signoff`` built on a clean clone of commit
-``26341cc`` (run record Release 1.1). Its timing is signed off on the kit's
+Unless another run is named, the layout figures come from release 1.2,
+the ECO layout that ``make signoff`` built on a clean clone of commit
+``211aa89`` (run record Release 1.2). Its timing is signed off on the kit's
 own standard-cell Liberty (libs.ref, revision 0.1.4, November 2025) at the
 slow, typical and fast corners. The hand-off Liberty models, their notes,
 the SPEF and the timing reports come from the same Liberty files and from
 sign-off's extraction, and the timing reports agree with sign-off's worst
-slack within 2 ps in every mode and corner. Release 1.0 (``8724f0e``) was
-signed off on revision 0.1.3, the flow platform's copy.
+slack within 5 ps in every mode and corner. Release 1.1 (``26341cc``) has
+the same pins, pads, outline and grid, without spares and with the 1.1
+register behaviour. Release 1.0 (``8724f0e``) was signed off on revision
+0.1.3, the flow platform's copy.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two register behaviours (Himlung-HCS interface, section
+Release 1.2): each link's ``truncated`` counter stops at 0xFFFF instead of
+wrapping, and ``ID`` reads 0x48435302. Software can tell the releases
+apart by ``ID`` alone. The pins, pad map, outline, supplies, grid and
+budgets below are those of 1.1.
+
+The change is made on the finished base layout through spare cells and
+metal alone. Against the base, no cell is added, removed, moved or
+resized, and the clock tree, TopMetal1 and TopMetal2 are unchanged. Metal1
+to Metal5 and the vias between them carry new wiring, so a mask set of the
+base needs new masks for those layers only (run record Release 1.2 ECO).
+The base holds 72 clusters of 16 spare cells across the core, every
+register within 200 um of one; the change used 79 spares in 10 clusters
+and leaves 1,073 for later changes (Himlung-HCS plan, section Spare cells).
 
 Die, core and seal ring
 -----------------------
@@ -108,7 +128,7 @@ group merges at tape-out. The flow keeps it empty as follows.
 
 A query of the GDS of an earlier layout (the clean rebuild of commit
 ``2797e7e``) found no shape on Activ, GatPoly or any metal from Metal1 to
-TopMetal2, drawn or fill, inside the keep-out. On release 1.1 the floorplan
+TopMetal2, drawn or fill, inside the keep-out. On release 1.2 the floorplan
 check (``make floorplan-check``) found no cell, row, signal wire or supply
 shape inside it; its GDS was not queried again.
 
@@ -194,9 +214,9 @@ The pads join their neighbours' supply rails by abutment. The core grid
 * Over each SRAM, Metal5 straps 2 um wide at a pitch of 24 um join its
   vertical Metal4 supply stripes to the TopMetal1 straps.
 
-The whole sign-off run of release 1.1 measured the static drop at the
-power of the bench's workload run, fed at supply pins on the bars of the
-supply pads:
+The whole sign-off run of the release 1.2 ECO measured the static drop at
+the power of the bench's workload run, fed at supply pins on the bars of
+the supply pads:
 
 .. list-table::
    :header-rows: 1
@@ -205,18 +225,18 @@ supply pads:
      - Worst static drop
      - Limit
    * - VDD
-     - 0.394% (4.73 mV)
+     - 0.379% (4.55 mV)
      - 2.5%
    * - VSS
-     - 0.257% (3.08 mV)
+     - 0.252% (3.03 mV)
      - 2.5%
 
-The power on that run was 65.0 mW, on the run ``test=workload,seed=1``
-in mode func at the corner ``typ_1p20V_25C`` (run record Static IR drop,
-section TopMetal1 pairs at half the pitch). Release 1.0 read 0.537% and
-0.365% at 63.78 mW, on TopMetal1 pairs at twice the pitch. The project's
-own vectorless estimate, at 144 mW, reads 1.24% and 1.38% on release 1.1
-(same record).
+The power on that run was 64.04 mW, on the run ``test=workload,seed=1``
+in mode func at the corner ``typ_1p20V_25C`` (run record Release 1.2).
+Release 1.1 read 0.394% and 0.257% at 65.0 mW, and release 1.0 0.537% and
+0.365% at 63.78 mW, on TopMetal1 pairs at twice the pitch (run record
+Static IR drop). The project's own vectorless estimate, at 144 mW, reads
+1.28% and 1.12% on the 1.2 ECO layout.
 
 Clocks and resets
 -----------------
@@ -344,11 +364,11 @@ The tester's budgets for scan shift are given in the test note
 What was run and what was not
 -----------------------------
 
-``make signoff`` on a clean clone of ``26341cc`` gave SIGNOFF PASS with
-every check of the function, logic, timing, layout and decks, and the
-release bars passed on the same build (run record Release 1.1). Every one
-of the project's own checks passed in that run. These parts were left out
-or are limited.
+``make signoff`` on a clean clone of ``211aa89`` gave SIGNOFF PASS with
+every check of the function, logic, timing, layout and decks on both the
+base and the ECO, and every one of the project's own checks passed on both
+layouts (run record Release 1.2). These parts were left out or are
+limited.
 
 * The kit's extra DRC rules were not run. The sign-off configuration sets
   ``[decks] extra_rules = false``, as a release does above 10,000 cells,

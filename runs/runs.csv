@@ -38,3 +38,7 @@ signoff,signoff_make_signoff_e80368c_grid_50p4,0.271,0,0.088,0,0,1336863
 finish,finish_static_nets_eco_extracted,0.270,0,0.088,,0,1329008
 signoff,signoff_make_signoff_26341cc_release_1_1,0.270,0,0.088,0,0,1336868
 signoff,release_1_1_26341cc,0.270,0,0.088,0,0,1336868
+finish,finish_1_2_base_spares_trees_eco_extracted,0.165,0,0.091,,0,1333564
+eco,eco_1_2_truncated_saturation_id2_extracted,0.163,0,0.091,,0,1333564
+signoff,signoff_make_signoff_211aa89_release_1_2_base,0.164,0,0.090,0,0,1341424
+signoff,signoff_make_signoff_211aa89_release_1_2_eco,0.162,0,0.090,0,0,1341424
