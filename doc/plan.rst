@@ -594,8 +594,12 @@ so the ECO's sign-off configuration bounds ``nets_rerouted`` at 300.
 Results
 ~~~~~~~
 
-``make place`` and ``make cts`` on the flow of ``3a1f811``, against the
-release 1.1 layout (``26341cc``) at the same stages:
+The release 1.2 base (``make signoff`` on ``211aa89``) holds 72 clusters
+and 1,152 spares, 1.99% of the other cells without ties, with every
+register within 191.4 um of a cluster (run record Release 1.2). The table
+below is the first trial, ``make place`` and ``make cts`` on the flow of
+``3a1f811``, against the release 1.1 layout (``26341cc``) at the same
+stages:
 
 .. list-table::
    :header-rows: 1
