@@ -310,6 +310,44 @@ early derate at flops of the region units. The same report on the finished layou
 finish stage's SPEF, so its figures are not given here. We did not run sign-off's clocks check,
 which gave 1.1 its 0.680 ns.
 
+Release build
+-------------
+
+The release build (``make signoff`` on a clean clone of ``211aa89``, run record Release 1.2) has
+the spares and both fixes. Its stage reports give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement
+     - Tree
+     - Routed, extracted
+     - Finished, extracted
+   * - ``test_mode`` worst slew (ns), misses
+     - 0.202, 0
+     - 0.182, 0
+     - 0.973, 0
+     - 0.973, 0
+   * - ``scan_en`` worst slew (ns), misses
+     - 0.257, 0
+     - 0.257, 0
+     - 1.205, 0
+     - 1.205, 0
+   * - ``core_clk`` insertion delay, rise (ns)
+     - 
+     - 0.768 to 2.306
+     - 
+     - 0.793 to 2.534
+   * - ``core_clk`` setup and hold skew, timer (ns)
+     - 
+     - 1.054 and 0.583
+     - 
+     - 1.161 and 0.672
+
+Sign-off's clocks check gave a ``core_clk`` skew of 0.699 ns on both the base and the ECO, against
+0.680 ns in 1.1. Every path into an SRAM pin in bist ends the finish stage at +2.609 ns or more.
+
 What is left
 ------------
 
