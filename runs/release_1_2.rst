@@ -129,8 +129,14 @@ signoff/hcs_chip.toml --release`` took 56.4 min (01:43 to 02:40):
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS hcs_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``signoff run signoff/hcs_chip_eco.toml --release`` started right after it; its result is not
-in this record yet.
+Then ``signoff run signoff/hcs_chip_eco.toml --release`` took 58.6 min (02:40 to 03:39):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hcs_chip-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both release runs matched the figures that the ``--record`` run wrote to runs/signoff.csv.
 
 1.1 against 1.2
 ---------------

@@ -42,3 +42,5 @@ finish,finish_1_2_base_spares_trees_eco_extracted,0.165,0,0.091,,0,1333564
 eco,eco_1_2_truncated_saturation_id2_extracted,0.163,0,0.091,,0,1333564
 signoff,signoff_make_signoff_211aa89_release_1_2_base,0.164,0,0.090,0,0,1341424
 signoff,signoff_make_signoff_211aa89_release_1_2_eco,0.162,0,0.090,0,0,1341424
+signoff,release_1_2_base_211aa89,0.164,0,0.090,0,0,1341424
+signoff,release_1_2_eco_211aa89,0.162,0,0.090,0,0,1341424
