@@ -268,33 +268,21 @@ bench:
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(LAYOUT_DIR)/2_place.def --out $(SIGNOFF_DIR)/early
 
-# The whole run on the base layout and then on the ECO's, each followed by the checks that it does
-# not make, on the chip as built: scan shift and BIST run on the final netlists, after the tree, hold
-# cells, repair and the finish stage's repair, and for the ECO after its change. The hand-off views,
-# the timing reports per mode and the pad map come from the ECO's layout, which is the one released;
-# the finish and ECO stages' slack is set beside sign-off's for each. Each runs even when an earlier
-# one fails. SIGNOFF_FLAGS takes --record or --release.
+# The whole run on the layout, followed by the checks that it does not make, on the chip as built:
+# scan shift and BIST run on the final netlist, after the tree, hold cells, repair and the finish
+# stage's repair. The hand-off views, the timing reports per mode and the pad map come from the same
+# layout, and the finish stage's slack is set beside sign-off's. Each runs even when an earlier one
+# fails. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OWN_TARGETS := scan-shift-final four-state bist-final floorplan-check sram-slack layout-checks \
   finish-vs-signoff
-ECO_SIGNOFF_OWN_TARGETS := eco-compare eco-scan-shift eco-bist eco-four-state eco-layout-checks eco-equivalence \
-  eco-paths
-ECO_HANDOFF_TARGETS := handoff timing-reports timing-excerpt pad-map finish-vs-signoff
+HANDOFF_TARGETS := handoff timing-reports timing-excerpt pad-map
 SIGNOFF_FLAGS ?=
 
-signoff: all eco-layout eco-netlist eco-synth
+signoff: all
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
-	for target in $(SIGNOFF_OWN_TARGETS); do \
+	for target in $(SIGNOFF_OWN_TARGETS) $(HANDOFF_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
-	done; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP)-eco || status=1; \
-	for target in $(ECO_SIGNOFF_OWN_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
-	done; \
-	for target in $(ECO_HANDOFF_TARGETS); do \
-	  $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) -o $(ECO_LAYOUT_DIR)/final.odb -o $(ECO_LAYOUT_DIR)/final.gds \
-	    SIGNOFF_REPORT=$(SIGNOFF_DIR)/$(TOP)-eco/report.json FINISH_VS_SIGNOFF_TABLE=runs/eco_vs_signoff.rst $$target \
-	    || { status=1; echo "signoff: $$target on the ECO layout failed"; }; \
 	done; \
 	exit $$status
 
@@ -302,7 +290,7 @@ signoff: all eco-layout eco-netlist eco-synth
 ci-flow: place
 
 # Each CI step runs even when an earlier one fails, and the last line counts them.
-CI_TARGETS := ci-flow equivalence bench early floorplan-check scan-shift four-state bist-netlist ci-eco
+CI_TARGETS := ci-flow equivalence bench early floorplan-check scan-shift four-state bist-netlist
 
 ci:
 	@passed=0; failed=0; \

@@ -71,14 +71,14 @@
       "+test=clusters +seed=2",
       "+test=late,queued +seed=3",
       "+test=limit +seed=4",
-      "+test=registers +seed=5",
+      "+test=registers,clears +seed=5",
       "+test=bist +seed=6",
       "+test=resets,pointers +seed=7",
       "+test=beats +seed=8",
       "+test=links +seed=9",
       "+test=overload +seed=10",
       "+test=bxload,handshakes +seed=11",
-      "+test=stalls +seed=12"
+      "+test=stalls,saturation +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

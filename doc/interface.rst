@@ -360,7 +360,7 @@ All registers are 32 bits wide. Unused bits read zero.
    * - 0x00
      - ``ID``
      - R
-     - 0x48435301
+     - 0x48435302
      - chip identifier
    * - 0x01
      - ``CTRL``
@@ -432,9 +432,13 @@ The ``TOT_CLASS`` thresholds reset to 8, 16, 24, 32, 48, 64, 96 and 128.
 
 Per-link counters, K: 0 ``hits``, 1 ``late``, 2 ``overflow``,
 3 ``truncated``, 4 ``framing``, 5 ``skipped`` (nibbles), 6 ``low_tot``,
-7 ``flushed``. Counters are 16 bits and wrap. RC means that any write to
-the address clears the counter, and a clear wins over an increment in the
-same cycle. Counters are cleared by ``rst_n`` only, not by the soft resets.
+7 ``flushed``. Counters are 16 bits. The ``truncated`` counters stop at
+0xFFFF, and every other counter, ``FRAMES`` and ``CLUSTERS`` included,
+wraps. RC means that any write to the address clears the counter, also one
+that holds 0xFFFF, and a clear wins over an increment in the same cycle.
+Counters are cleared by ``rst_n`` only, not by the soft resets. Once a
+link's ``truncated`` counter has stopped, its ``hits`` no longer equals the
+hits accepted plus ``late``, ``truncated`` and ``low_tot``.
 
 Macro numbers for ``BIST_FAIL`` and ``BIST_INVERT``: frame banks 0 to 7 are
 macros 0 to 7, sort buffers 0 and 1 are macros 8 and 9.
@@ -510,28 +514,21 @@ runs at 25 MHz with ``scan_en`` high. ``spi_cs_n`` must be low while a
 chain shifts, because it resets the SPI bit counter and shift register, and
 with it high they hold their part of the chain still.
 
-Release 1.2
------------
+Earlier releases
+----------------
 
-Release 1.2 changes the per-link ``truncated`` counters and the ``ID``
-register. Everything else is as described above for release 1.1.
+The behaviour above is that of release 1.2 and later, where it was first
+made as a metal change. Release 1.1 and earlier differ in two registers:
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - Release 1.1
-     - Release 1.2
+     - Release 1.1 and earlier
+     - Release 1.2 and later
    * - ``ID`` (0x00)
      - 0x48435301
      - 0x48435302
    * - ``truncated`` of link L (0x10 + 8L + 3)
      - wraps from 0xFFFF to 0
      - stops at 0xFFFF
-
-A write to the address of a ``truncated`` counter still clears it, also
-when it holds 0xFFFF, and the clear still wins over a truncation in the
-same cycle. Every other counter, ``FRAMES`` and ``CLUSTERS`` included,
-still wraps. Once a link's ``truncated`` counter has stopped, its ``hits``
-no longer equals the hits accepted plus ``late``, ``truncated`` and
-``low_tot``.

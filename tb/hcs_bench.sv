@@ -21,7 +21,7 @@ package hcs_bench_pkg;
   localparam int REG_FRAMES = 'h0E;
   localparam int REG_CLUSTERS = 'h0F;
   localparam int REG_COUNTERS = 'h10;
-  localparam bit [31:0] CHIP_ID = 32'h4843_5301;
+  localparam bit [31:0] CHIP_ID = 32'h4843_5302;
 
   localparam int CORE_RESET = 'h100;
   localparam int LINK_RESET = 'h200;
@@ -984,8 +984,9 @@ package hcs_bench_pkg;
           fail($sformatf("link %0d: hits %0d + overflow %0d + flushed %0d differ from the %0d hits received", l,
                          value[CNT_HITS], value[CNT_OVERFLOW], value[CNT_FLUSHED], model.completed[l]));
 
-        // every judged hit is accepted into a frame on the pins or dropped by one rule
-        if (!counters_cleared[l] && !frames_lost &&
+        // every judged hit is accepted into a frame on the pins or dropped by one rule,
+        // which a saturated truncated counter no longer shows
+        if (!counters_cleared[l] && !frames_lost && model.count_hi[l][CNT_TRUNCATED] < 'hFFFF &&
             ((value[CNT_HITS] - board.accepted_seen[l] - value[CNT_LATE] - value[CNT_TRUNCATED] - value[CNT_LOW_TOT]) & 'hFFFF) != 0)
           fail($sformatf("link %0d: hits %0d differ from %0d accepted + %0d late + %0d truncated + %0d low_tot", l,
                          value[CNT_HITS], board.accepted_seen[l], value[CNT_LATE], value[CNT_TRUNCATED], value[CNT_LOW_TOT]));

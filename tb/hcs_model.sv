@@ -147,9 +147,14 @@ package hcs_model_pkg;
       late_window = value;
     endfunction
 
+    // The truncated counters stop at 0xFFFF, and the others wrap on the pins.
     function void add_count(int link, int counter, bit sure);
       if (sure) count_lo[link][counter]++;
       count_hi[link][counter]++;
+      if (counter == CNT_TRUNCATED) begin
+        if (count_lo[link][counter] > 'hFFFF) count_lo[link][counter] = 'hFFFF;
+        if (count_hi[link][counter] > 'hFFFF) count_hi[link][counter] = 'hFFFF;
+      end
     endfunction
 
     // RECEIVER

@@ -49,6 +49,8 @@ package hcs_tests_pkg;
         "pointers": test_pointers();
         "handshakes": test_handshakes();
         "queued": test_queued();
+        "clears": test_clears();
+        "saturation": test_saturation();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -617,6 +619,99 @@ package hcs_tests_pkg;
       // traffic after the clears
       set_generators(GEN_SINGLES, 6'b000010, 5);
       #3000.0;
+      final_check();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // CLEAR AGAINST AN EVENT IN THE SAME CYCLE
+    // -------------------------------------------------------------------------
+    // Link 2 sends four hits against a limit of zero, and each step places the
+    // clear of its truncated counter one core cycle later, across the cycle in
+    // which the last hit is counted. The counter reads 1 while the clear comes
+    // first and 0 from the event's own cycle on. An event that won over the
+    // clear would leave the count from before the clear plus one, at least 4.
+    task test_clears();
+      bit [31:0] value;
+      int        n48;
+      int        last;
+      int        ones;
+      int        zeros;
+      watchdog_us = 600.0;
+      chip_reset();
+      enable_links(6'b000100);
+      reg_write(REG_HIT_LIMIT, 0);
+      ones = 0;
+      zeros = 0;
+      for (int step = 0; step < 16; step++) begin
+        spi_place(4, 2.0 + step * core_period, n48);
+        last = n48 + 2;
+        for (int i = 3; i >= 0; i--) queue_hit_at(2, 4 * step + i, 100, 5, 10, frame_hi(last - 8 * i), last - 8 * i);
+        reg_write(REG_COUNTERS + 8 * 2 + CNT_TRUNCATED, 0);
+        reg_read(REG_COUNTERS + 8 * 2 + CNT_TRUNCATED, value);
+        $display("%0.1f ns: clear at step %0d: link 2 truncated reads %0d", $realtime, step, value);
+        if (value > 1)
+          fail($sformatf("link 2 truncated reads %0d after a clear at step %0d, expected 0 or 1", value, step));
+        else if (value == 1 && zeros != 0)
+          fail($sformatf("link 2 truncated reads 1 after a clear at step %0d, later than a clear that left 0", step));
+        if (value == 0) zeros++;
+        if (value == 1) ones++;
+      end
+      if (ones == 0 || zeros == 0)
+        fail($sformatf("bench: the clears never crossed the last hit's event (%0d read 1, %0d read 0)", ones, zeros));
+      reg_write(REG_HIT_LIMIT, 512);
+      quiet_links();
+      clear_link_counters(2);
+      final_check();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // SATURATING TRUNCATED COUNTERS
+    // -------------------------------------------------------------------------
+    // Against a limit of zero every hit is truncated and counted as a hit too.
+    // A link sends a hit every eight link cycles, so the 65,536 truncations
+    // that take a counter past 0xFFFF need about 13.3 ms on every link at once.
+    task test_saturation();
+      int value;
+      bit past;
+      watchdog_us = 14500.0;
+      chip_reset();
+      enable_links(ALL_LINKS);
+      reg_write(REG_HIT_LIMIT, 0);
+      set_generators(GEN_SINGLES, ALL_LINKS, 0);
+      do begin
+        wait_edges(64);
+        past = 1;
+        for (int l = 0; l < LINKS; l++) if (model.completed[l] <= 'h10000) past = 0;
+      end while (!past);
+
+      // saturated while the links still send, and after they stop
+      for (int l = 0; l < LINKS; l++) counter_check(l, CNT_TRUNCATED, value);
+      quiet_links();
+      for (int l = 0; l < LINKS; l++) begin
+        counter_check(l, CNT_TRUNCATED, value);
+        if (value != 'hFFFF)
+          fail($sformatf("link %0d truncated reads %0d after %0d truncations, expected 65535", l, value,
+                         model.completed[l]));
+      end
+
+      // the hits counters wrap
+      for (int l = 0; l < LINKS; l++) begin
+        counter_check(l, CNT_HITS, value);
+        if (value != (model.completed[l] & 'hFFFF))
+          fail($sformatf("link %0d hits reads %0d after %0d hits, expected %0d", l, value, model.completed[l],
+                         model.completed[l] & 'hFFFF));
+      end
+
+      // a clear restarts a saturated counter from zero
+      reg_write(REG_COUNTERS + CNT_TRUNCATED, 0);
+      reg_check(REG_COUNTERS + CNT_TRUNCATED, 0, " after a clear of the saturated counter");
+      set_generators(GEN_SINGLES, 6'b000001, 0);
+      #4000.0;
+      quiet_links();
+      counter_check(0, CNT_TRUNCATED, value);
+      if (value == 0 || value == 'hFFFF) fail($sformatf("link 0 truncated reads %0d after new truncations", value));
+
+      reg_write(REG_HIT_LIMIT, 512);
       final_check();
     endtask
 

@@ -9,7 +9,7 @@ module four_state_tb;
   localparam real SPI_PERIOD_NS = 100.0;
   localparam real RESET_NS = 200.0;
   localparam real RUN_NS = 8000.0;
-  localparam logic [31:0] CHIP_ID = 32'h48435301;
+  localparam logic [31:0] CHIP_ID = 32'h48435302;
 
   // PORTS
   logic              clk_core = 1'b0;
