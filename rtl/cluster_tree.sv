@@ -96,6 +96,7 @@ module cluster_tree (
     .WIDTH (26),
     .DEPTH (QUEUE_DEPTH)
   ) u_event_queue (
+    .test_mode   (test_mode),
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (soft_reset),

@@ -1,5 +1,6 @@
 // Register file, event counters and command handling behind the SPI slave.
 module csr (
+  input  logic         test_mode,
   input  logic         clk,
   input  logic         rst_n,
 

@@ -121,6 +121,7 @@ module hcs_core #(
     );
 
     link_fifo u_link_fifo (
+      .test_mode       (test_mode),
       .write_clk       (clk_link_muxed),
       .write_rst_n     (rst_link_n),
       .write_valid     (rx_valid[link]),
@@ -279,6 +280,7 @@ module hcs_core #(
   run_former #(
     .SORT_WIDTH (SORT_WIDTH)
   ) u_run_former (
+    .test_mode           (test_mode),
     .clk                 (clk_core),
     .rst_n               (rst_core_n),
     .soft_reset          (core_reset),
@@ -322,6 +324,7 @@ module hcs_core #(
   merge_engine #(
     .SORT_WIDTH (SORT_WIDTH)
   ) u_merge_engine (
+    .test_mode            (test_mode),
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
     .soft_reset           (core_reset),
@@ -386,6 +389,7 @@ module hcs_core #(
     .WIDTH (34),
     .DEPTH (16)
   ) u_sorted_fifo (
+    .test_mode   (test_mode),
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .clear       (core_reset),
@@ -420,6 +424,7 @@ module hcs_core #(
   logic cluster_sent_pulse;
 
   out_framer u_out_framer (
+    .test_mode          (test_mode),
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .soft_reset         (core_reset),
@@ -457,6 +462,7 @@ module hcs_core #(
   );
 
   csr u_csr (
+    .test_mode            (test_mode),
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
     .request_toggle       (spi_request_toggle),

@@ -1,5 +1,6 @@
 // Eight-hit asynchronous link FIFO with a two-sided flush handshake.
 module link_fifo (
+  input  logic        test_mode,
   input  logic        write_clk,
   input  logic        write_rst_n,
   input  logic        write_valid,

@@ -1,5 +1,6 @@
 // Frames each frame's clusters with a header and a trailer and sends every word as three beats.
 module out_framer (
+  input  logic        test_mode,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        soft_reset,
@@ -66,6 +67,7 @@ module out_framer (
     .WIDTH (36),
     .DEPTH (32)
   ) u_word_fifo (
+    .test_mode   (test_mode),
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (soft_reset),

@@ -2,6 +2,7 @@
 module run_former #(
   parameter int SORT_WIDTH = 8
 ) (
+  input  logic            test_mode,
   input  logic            clk,
   input  logic            rst_n,
   input  logic            soft_reset,

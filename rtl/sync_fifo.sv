@@ -3,6 +3,7 @@ module sync_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
+  input  logic                     test_mode,
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     clear,
