@@ -73,9 +73,19 @@ module link_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      entries[write_pointer[2:0]] <= write_data;
+  // ENTRY CLOCK GATES
+  for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (write_clk),
+      .enable      (write_accept & (write_pointer[2:0] == 3'(index))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entries[index] <= write_data;
     end
   end
 
