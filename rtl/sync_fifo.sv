@@ -55,9 +55,18 @@ module sync_fifo #(
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (write_take) begin
-      memory[write_pointer[POINTER-1:0]] <= write_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_take & (write_pointer[POINTER-1:0] == POINTER'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      memory[entry] <= write_data;
     end
   end
 
