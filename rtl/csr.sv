@@ -123,49 +123,128 @@ module csr (
   end
 
   // CONTROL REGISTERS
+  // Every gate also runs while rst_n is low. A two-state simulation starts in reset with
+  // no falling edge of rst_n, and the gated registers would otherwise miss their reset values.
+  logic reset_active;
   logic commands_allowed;
   logic bist_refused;
   logic bx_load_refused;
+  logic ctrl_clock;
+  logic hit_limit_clock;
+  logic tot_min_clock;
+  logic bx_offset_clock;
+  logic bist_invert_clock;
 
+  assign reset_active     = ~rst_n;
   assign commands_allowed = (link_enable == 6'd0) & core_reset;
 
+  clock_gate u_ctrl_gate (
+    .clk         (clk),
+    .enable      (write_ctrl | reset_active),
+    .test_enable (test_mode),
+    .gated_clk   (ctrl_clock)
+  );
+
+  always_ff @(posedge ctrl_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      link_enable <= 6'd0;
+      core_reset  <= 1'b0;
+      link_reset  <= 1'b0;
+    end else begin
+      link_enable <= request_data[5:0];
+      core_reset  <= request_data[8];
+      link_reset  <= request_data[9];
+    end
+  end
+
+  // Three flops cost less than a gate, so the late window keeps its load enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_enable          <= 6'd0;
-      core_reset           <= 1'b0;
-      link_reset           <= 1'b0;
-      late_window          <= 3'd6;
-      hit_limit            <= 10'd512;
-      tot_min              <= 5'd0;
-      bx_offset            <= 8'd0;
-      bist_invert          <= 10'd0;
-      tot_class_thresholds <= {12'd128, 12'd96, 12'd64, 12'd48, 12'd32, 12'd24, 12'd16, 12'd8};
+      late_window <= 3'd6;
+    end else if (write_late_window) begin
+      late_window <= (request_data > LATE_MAXIMUM) ? LATE_MAXIMUM[2:0] : request_data[2:0];
+    end
+  end
+
+  clock_gate u_hit_limit_gate (
+    .clk         (clk),
+    .enable      (write_hit_limit | reset_active),
+    .test_enable (test_mode),
+    .gated_clk   (hit_limit_clock)
+  );
+
+  always_ff @(posedge hit_limit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_limit <= 10'd512;
     end else begin
-      if (write_ctrl) begin
-        link_enable <= request_data[5:0];
-        core_reset  <= request_data[8];
-        link_reset  <= request_data[9];
-      end
-      if (write_late_window) begin
-        late_window <= (request_data > LATE_MAXIMUM) ? LATE_MAXIMUM[2:0] : request_data[2:0];
-      end
-      if (write_hit_limit) begin
-        hit_limit <= (request_data > HIT_MAXIMUM) ? HIT_MAXIMUM[9:0] : request_data[9:0];
-      end
-      if (write_tot_min) begin
-        tot_min <= request_data[4:0];
-      end
-      if (write_bx_offset) begin
-        bx_offset <= request_data[7:0];
-      end
-      if (write_bist_invert) begin
-        bist_invert <= request_data[9:0];
-      end
-      for (int index = 0; index < 4; index++) begin
-        if (write_tot_class[index]) begin
-          tot_class_thresholds[24*index +: 12]      <= request_data[11:0];
-          tot_class_thresholds[24*index + 12 +: 12] <= request_data[27:16];
-        end
+      hit_limit <= (request_data > HIT_MAXIMUM) ? HIT_MAXIMUM[9:0] : request_data[9:0];
+    end
+  end
+
+  clock_gate u_tot_min_gate (
+    .clk         (clk),
+    .enable      (write_tot_min | reset_active),
+    .test_enable (test_mode),
+    .gated_clk   (tot_min_clock)
+  );
+
+  always_ff @(posedge tot_min_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tot_min <= 5'd0;
+    end else begin
+      tot_min <= request_data[4:0];
+    end
+  end
+
+  clock_gate u_bx_offset_gate (
+    .clk         (clk),
+    .enable      (write_bx_offset | reset_active),
+    .test_enable (test_mode),
+    .gated_clk   (bx_offset_clock)
+  );
+
+  always_ff @(posedge bx_offset_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_offset <= 8'd0;
+    end else begin
+      bx_offset <= request_data[7:0];
+    end
+  end
+
+  clock_gate u_bist_invert_gate (
+    .clk         (clk),
+    .enable      (write_bist_invert | reset_active),
+    .test_enable (test_mode),
+    .gated_clk   (bist_invert_clock)
+  );
+
+  always_ff @(posedge bist_invert_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_invert <= 10'd0;
+    end else begin
+      bist_invert <= request_data[9:0];
+    end
+  end
+
+  // TOT CLASS THRESHOLDS
+  localparam logic [95:0] TOT_CLASS_RESET = {12'd128, 12'd96, 12'd64, 12'd48, 12'd32, 12'd24, 12'd16, 12'd8};
+
+  for (genvar index = 0; index < 4; index++) begin : gen_tot_class
+    logic tot_class_clock;
+
+    clock_gate u_tot_class_gate (
+      .clk         (clk),
+      .enable      (write_tot_class[index] | reset_active),
+      .test_enable (test_mode),
+      .gated_clk   (tot_class_clock)
+    );
+
+    always_ff @(posedge tot_class_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        tot_class_thresholds[24*index +: 24] <= TOT_CLASS_RESET[24*index +: 24];
+      end else begin
+        tot_class_thresholds[24*index +: 12]      <= request_data[11:0];
+        tot_class_thresholds[24*index + 12 +: 12] <= request_data[27:16];
       end
     end
   end
@@ -291,42 +370,62 @@ module csr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int link = 0; link < LINKS; link++) begin
-        for (int kind = 0; kind < KINDS; kind++) begin
+  for (genvar link = 0; link < LINKS; link++) begin : gen_link_counter
+    for (genvar kind = 0; kind < KINDS; kind++) begin : gen_kind
+      logic count_clear;
+      logic count_step;
+      logic count_clock;
+
+      assign count_clear = write_access & (register_address == ADDRESS_COUNTERS + 6'(KINDS * link + kind));
+      assign count_step  = link_event[link][kind] & ~(kind == KIND_TRUNCATED & (&link_count[link][kind]));
+
+      clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_clear | count_step | reset_active),
+        .test_enable (test_mode),
+        .gated_clk   (count_clock)
+      );
+
+      always_ff @(posedge count_clock or negedge rst_n) begin
+        if (!rst_n) begin
           link_count[link][kind] <= 16'd0;
-        end
-      end
-    end else begin
-      for (int link = 0; link < LINKS; link++) begin
-        for (int kind = 0; kind < KINDS; kind++) begin
-          if (write_access & (register_address == ADDRESS_COUNTERS + 6'(KINDS * link + kind))) begin
-            link_count[link][kind] <= 16'd0;
-          end else if (link_event[link][kind] & ~(kind == KIND_TRUNCATED & (&link_count[link][kind]))) begin
-            link_count[link][kind] <= link_count[link][kind] + 16'd1;
-          end
+        end else begin
+          link_count[link][kind] <= count_clear ? 16'd0 : link_count[link][kind] + 16'd1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_count_clock;
+  logic cluster_count_clock;
+
+  clock_gate u_frame_count_gate (
+    .clk         (clk),
+    .enable      (write_frames | frame_event | reset_active),
+    .test_enable (test_mode),
+    .gated_clk   (frame_count_clock)
+  );
+
+  always_ff @(posedge frame_count_clock or negedge rst_n) begin
     if (!rst_n) begin
-      frame_count   <= 16'd0;
+      frame_count <= 16'd0;
+    end else begin
+      frame_count <= write_frames ? 16'd0 : frame_count + 16'd1;
+    end
+  end
+
+  clock_gate u_cluster_count_gate (
+    .clk         (clk),
+    .enable      (write_clusters | cluster_event | reset_active),
+    .test_enable (test_mode),
+    .gated_clk   (cluster_count_clock)
+  );
+
+  always_ff @(posedge cluster_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
       cluster_count <= 16'd0;
     end else begin
-      if (write_frames) begin
-        frame_count <= 16'd0;
-      end else if (frame_event) begin
-        frame_count <= frame_count + 16'd1;
-      end
-
-      if (write_clusters) begin
-        cluster_count <= 16'd0;
-      end else if (cluster_event) begin
-        cluster_count <= cluster_count + 16'd1;
-      end
+      cluster_count <= write_clusters ? 16'd0 : cluster_count + 16'd1;
     end
   end
 
@@ -361,10 +460,23 @@ module csr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ANSWER
+  logic read_access;
+  logic answer_clock;
+
+  assign read_access = access & ~request_write;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (read_access | reset_active),
+    .test_enable (test_mode),
+    .gated_clk   (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge rst_n) begin
     if (!rst_n) begin
       answer_data <= 32'd0;
-    end else if (access & ~request_write) begin
+    end else begin
       answer_data <= request_address[6] ? 32'd0 : read_word[register_address];
     end
   end
