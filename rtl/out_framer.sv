@@ -48,17 +48,24 @@ module out_framer (
   end
 
   // CLUSTERS PER FRAME
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clock;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (soft_reset | word_take),
+    .test_enable (test_mode),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       frame_clusters <= '0;
     end else if (soft_reset) begin
       frame_clusters <= '0;
-    end else if (word_take) begin
-      if (cluster_kind == KIND_CLUSTER) begin
-        frame_clusters <= frame_clusters + 10'd1;
-      end else begin
-        frame_clusters <= '0;
-      end
+    end else if (cluster_kind == KIND_CLUSTER) begin
+      frame_clusters <= frame_clusters + 10'd1;
+    end else begin
+      frame_clusters <= '0;
     end
   end
 
@@ -94,35 +101,68 @@ module out_framer (
   assign word_end   = beat_edge & (beats_left == 2'd1);
   assign fifo_pop   = word_start;
 
+  logic        shift_enable;
+  logic        shift_clock;
+  logic        bus_clock;
+
+  assign shift_enable = (beat_edge & (beats_left != 2'd0)) | word_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beats_left         <= '0;
-      beats_rest         <= '0;
       word_type          <= '0;
-      out_data           <= '0;
-      out_valid          <= 1'b0;
       frame_sent_pulse   <= 1'b0;
       cluster_sent_pulse <= 1'b0;
     end else begin
       frame_sent_pulse   <= word_end & (word_type == TYPE_TRAILER);
       cluster_sent_pulse <= word_end & (word_type < TYPE_TRAILER);
 
-      if (beat_edge) begin
-        if (beats_left != 2'd0) begin
-          out_data   <= beats_rest[23:12];
-          beats_rest <= {beats_rest[11:0], 12'd0};
-          beats_left <= beats_left - 2'd1;
-        end else if (word_start) begin
-          out_data   <= fifo_word[35:24];
-          out_valid  <= 1'b1;
-          beats_rest <= fifo_word[23:0];
-          beats_left <= 2'd2;
-          word_type  <= fifo_word[35:33];
-        end else begin
-          out_data  <= '0;
-          out_valid <= 1'b0;
-        end
+      if (word_start) begin
+        word_type <= fifo_word[35:33];
       end
+    end
+  end
+
+  // BEAT SHIFT REGISTER
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (test_mode),
+    .gated_clk   (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_left <= '0;
+      beats_rest <= '0;
+    end else if (beats_left != 2'd0) begin
+      beats_rest <= {beats_rest[11:0], 12'd0};
+      beats_left <= beats_left - 2'd1;
+    end else begin
+      beats_rest <= fifo_word[23:0];
+      beats_left <= 2'd2;
+    end
+  end
+
+  // OUTPUT BUS
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (beat_edge),
+    .test_enable (test_mode),
+    .gated_clk   (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data  <= '0;
+      out_valid <= 1'b0;
+    end else if (beats_left != 2'd0) begin
+      out_data <= beats_rest[23:12];
+    end else if (word_start) begin
+      out_data  <= fifo_word[35:24];
+      out_valid <= 1'b1;
+    end else begin
+      out_data  <= '0;
+      out_valid <= 1'b0;
     end
   end
 
