@@ -68,17 +68,12 @@ module run_former #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      run_valid     <= 1'b0;
-      free_words    <= 10'd512;
-      alloc_pointer <= 9'd0;
+      state     <= IDLE;
+      run_valid <= 1'b0;
     end else if (soft_reset) begin
-      state         <= IDLE;
-      run_valid     <= 1'b0;
-      free_words    <= 10'd512;
-      alloc_pointer <= 9'd0;
+      state     <= IDLE;
+      run_valid <= 1'b0;
     end else begin
-      free_words <= free_words - (reserve ? run_count : 10'd0) + (store_release ? store_release_count : 10'd0);
       if (run_valid && run_ready) begin
         run_valid <= 1'b0;
       end
@@ -90,9 +85,8 @@ module run_former #(
         end
         WAIT_ROOM: begin
           if (reserve) begin
-            state         <= DRAIN;
-            run_valid     <= 1'b1;
-            alloc_pointer <= alloc_pointer + run_count[8:0];
+            state     <= DRAIN;
+            run_valid <= 1'b1;
           end
         end
         default: begin
@@ -104,15 +98,72 @@ module run_former #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_valid && close_ready) begin
-      run_frame     <= close_frame;
-      run_truncated <= close_truncated;
-      run_count     <= close_count;
+  // STORE SPACE
+  // Gates of registers with a reset also open while rst_n is low. A two-state simulation that
+  // starts in reset sees no edge of rst_n, and these registers then take the reset on a clock.
+  logic space_clock;
+  logic alloc_clock;
+
+  clock_gate u_space_gate (
+    .clk         (clk),
+    .enable      (~rst_n | soft_reset | reserve | store_release),
+    .test_enable (test_mode),
+    .gated_clk   (space_clock)
+  );
+
+  clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (~rst_n | soft_reset | reserve),
+    .test_enable (test_mode),
+    .gated_clk   (alloc_clock)
+  );
+
+  always_ff @(posedge space_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      free_words <= 10'd512;
+    end else if (soft_reset) begin
+      free_words <= 10'd512;
+    end else begin
+      free_words <= free_words - (reserve ? run_count : 10'd0) + (store_release ? store_release_count : 10'd0);
     end
-    if (reserve) begin
-      run_base <= alloc_pointer;
+  end
+
+  always_ff @(posedge alloc_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_pointer <= 9'd0;
+    end else if (soft_reset) begin
+      alloc_pointer <= 9'd0;
+    end else begin
+      alloc_pointer <= alloc_pointer + run_count[8:0];
     end
+  end
+
+  // DESCRIPTOR
+  logic descriptor_clock;
+  logic base_clock;
+
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (close_valid & close_ready),
+    .test_enable (test_mode),
+    .gated_clk   (descriptor_clock)
+  );
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (reserve),
+    .test_enable (test_mode),
+    .gated_clk   (base_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    run_frame     <= close_frame;
+    run_truncated <= close_truncated;
+    run_count     <= close_count;
+  end
+
+  always_ff @(posedge base_clock) begin
+    run_base <= alloc_pointer;
   end
 
   // DRAIN READS
@@ -146,23 +197,64 @@ module run_former #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clock;
+  logic commit_clock;
+  logic address_clock;
+  logic word_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reserve | store_stall | issue),
+    .test_enable (test_mode),
+    .gated_clk   (read_clock)
+  );
+
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (reserve | accept),
+    .test_enable (test_mode),
+    .gated_clk   (commit_clock)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_mode),
+    .gated_clk   (address_clock)
+  );
+
+  // The word is read only in the cycle after its capture, when drain_valid is high, so it
+  // loads only when a read leaves the bank's capture register.
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (flight_valid[2]),
+    .test_enable (test_mode),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (reserve) begin
       read_pointer <= 10'd0;
+    end else if (store_stall) begin
+      read_pointer <= commit_count;
+    end else begin
+      read_pointer <= read_pointer + 10'd1;
+    end
+  end
+
+  always_ff @(posedge commit_clock) begin
+    if (reserve) begin
       commit_count <= 10'd0;
     end else begin
-      if (store_stall) begin
-        read_pointer <= commit_count;
-      end else if (issue) begin
-        read_pointer <= read_pointer + 10'd1;
-      end
-      if (accept) begin
-        commit_count <= commit_count + 10'd1;
-      end
+      commit_count <= commit_count + 10'd1;
     end
-    if (issue) begin
-      bank_read_address <= read_pointer[8:0];
-    end
+  end
+
+  always_ff @(posedge address_clock) begin
+    bank_read_address <= read_pointer[8:0];
+  end
+
+  always_ff @(posedge word_clock) begin
     drain_word <= bank_read_data[drain_bank];
   end
 
@@ -198,9 +290,18 @@ module run_former #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gather_write) begin
-      gather[gather_slot] <= padding ? PAD_WORD : drain_word;
+  for (genvar slot = 0; slot < SORT_WIDTH; slot++) begin : gen_gather
+    logic slot_clock;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (gather_write & (gather_slot == INDEX_BITS'(slot))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      gather[slot] <= padding ? PAD_WORD : drain_word;
     end
   end
 
@@ -240,17 +341,12 @@ module run_former #(
       serial_index       <= '0;
       serial_busy        <= 1'b0;
       store_write_enable <= 1'b0;
-      write_pointer      <= 9'd0;
     end else if (soft_reset) begin
       serial_index       <= '0;
       serial_busy        <= 1'b0;
       store_write_enable <= 1'b0;
-      write_pointer      <= 9'd0;
     end else if (!store_stall) begin
       store_write_enable <= serial_write;
-      if (serial_write) begin
-        write_pointer <= write_pointer + 9'd1;
-      end
       if (serial_active) begin
         serial_index <= (serial_index == LAST_INDEX) ? '0 : serial_index + 1'b1;
         serial_busy  <= serial_index != LAST_INDEX;
@@ -258,11 +354,39 @@ module run_former #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (serial_write && !store_stall) begin
-      store_write_address <= write_pointer;
-      store_write_data    <= serial_word;
+  logic store_write;
+  logic pointer_clock;
+  logic store_clock;
+
+  assign store_write = serial_write & ~store_stall;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (~rst_n | soft_reset | store_write),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_clock)
+  );
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_write),
+    .test_enable (test_mode),
+    .gated_clk   (store_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 9'd0;
+    end else if (soft_reset) begin
+      write_pointer <= 9'd0;
+    end else begin
+      write_pointer <= write_pointer + 9'd1;
     end
+  end
+
+  always_ff @(posedge store_clock) begin
+    store_write_address <= write_pointer;
+    store_write_data    <= serial_word;
   end
 
 endmodule
