@@ -86,9 +86,18 @@ module merge_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_entry[queue_write_slot] <= {run_frame, run_truncated, run_count, run_base};
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_queue
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push & (queue_write_slot == 1'(slot))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue_entry[slot] <= {run_frame, run_truncated, run_count, run_base};
     end
   end
 
@@ -235,31 +244,77 @@ module merge_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      for (int k = 0; k < 3; k++) begin
-        if (push[r] && push_slot[r] == 2'(k)) begin
-          run_word[r][k] <= capture;
-        end else if (consume[r]) begin
-          run_word[r][k] <= run_word[r][(k < 2) ? k + 1 : 2];
-        end
-      end
-      if (issue[r]) begin
+  // RUN REGISTERS
+  logic             pair_reload;
+  logic [1:0][8:0]  start_address;
+  logic [1:0][9:0]  start_unread;
+  logic [1:0][8:0]  reload_address;
+  logic [1:0][9:0]  reload_unread;
+
+  assign pair_reload       = pair_end & ~(last_pair & final_pass);
+  assign start_address[0]  = head_base;
+  assign start_address[1]  = head_base + FIRST_LENGTH[8:0];
+  assign start_unread[0]   = (head_count > FIRST_LENGTH) ? FIRST_LENGTH : head_count;
+  assign start_unread[1]   = (head_count > FIRST_PAIR) ? FIRST_LENGTH :
+                             (head_count > FIRST_LENGTH) ? head_count - FIRST_LENGTH : 10'd0;
+  assign reload_address[0] = next_address_a;
+  assign reload_address[1] = next_address_b;
+  assign reload_unread[0]  = next_length_a;
+  assign reload_unread[1]  = next_length_b;
+
+  for (genvar r = 0; r < 2; r++) begin : gen_run
+    logic pointer_clock;
+
+    clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (frame_start | pair_reload | issue[r]),
+      .test_enable (test_mode),
+      .gated_clk   (pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock) begin
+      if (frame_start) begin
+        run_address[r] <= start_address[r];
+        run_unread[r]  <= start_unread[r];
+      end else if (pair_reload) begin
+        run_address[r] <= reload_address[r];
+        run_unread[r]  <= reload_unread[r];
+      end else begin
         run_address[r] <= run_address[r] + 9'd1;
         run_unread[r]  <= run_unread[r] - 10'd1;
       end
     end
-    if (frame_start) begin
-      run_address[0] <= head_base;
-      run_address[1] <= head_base + FIRST_LENGTH[8:0];
-      run_unread[0]  <= (head_count > FIRST_LENGTH) ? FIRST_LENGTH : head_count;
-      run_unread[1]  <= (head_count > FIRST_PAIR) ? FIRST_LENGTH :
-                        (head_count > FIRST_LENGTH) ? head_count - FIRST_LENGTH : 10'd0;
-    end else if (pair_end && !(last_pair && final_pass)) begin
-      run_address[0] <= next_address_a;
-      run_address[1] <= next_address_b;
-      run_unread[0]  <= next_length_a;
-      run_unread[1]  <= next_length_b;
+
+    // The last slot loads only on a push into it, since a consume would load it with itself.
+    for (genvar k = 0; k < 3; k++) begin : gen_word
+      logic word_load;
+      logic word_clock;
+
+      assign word_load = push[r] & (push_slot[r] == 2'(k));
+
+      if (k < 2) begin : gen_shift
+        clock_gate u_word_gate (
+          .clk         (clk),
+          .enable      (word_load | consume[r]),
+          .test_enable (test_mode),
+          .gated_clk   (word_clock)
+        );
+
+        always_ff @(posedge word_clock) begin
+          run_word[r][k] <= word_load ? capture : run_word[r][k + 1];
+        end
+      end else begin : gen_last
+        clock_gate u_word_gate (
+          .clk         (clk),
+          .enable      (word_load),
+          .test_enable (test_mode),
+          .gated_clk   (word_clock)
+        );
+
+        always_ff @(posedge word_clock) begin
+          run_word[r][k] <= capture;
+        end
+      end
     end
   end
 
@@ -280,11 +335,21 @@ module merge_engine #(
     end
   end
 
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue[0] | issue[1]),
+    .test_enable (test_mode),
+    .gated_clk   (read_clock)
+  );
+
   always_ff @(posedge clk) begin
     tag_second <= {tag_second[1:0], issue[1]};
-    if (issue[0] || issue[1]) begin
-      read_address <= issue[1] ? run_address[1] : run_address[0];
-    end
+  end
+
+  always_ff @(posedge read_clock) begin
+    read_address <= issue[1] ? run_address[1] : run_address[0];
   end
 
   assign buffer_read_address[0] = read_address;
@@ -315,18 +380,18 @@ module merge_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step && !final_pass) begin
-      merge_write_address <= out_address;
-      merge_write_data    <= step_word;
-    end
-    if (frame_start) begin
-      out_address <= head_base;
-    end else if (pair_end) begin
-      out_address <= next_address_a;
-    end else if (step) begin
-      out_address <= out_address + 9'd1;
-    end
+  logic merge_clock;
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (step & ~final_pass),
+    .test_enable (test_mode),
+    .gated_clk   (merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    merge_write_address <= out_address;
+    merge_write_data    <= step_word;
   end
 
   assign buffer_write_enable[0]  = former_stall ? merge_write_first : former_write_enable;
@@ -390,44 +455,108 @@ module merge_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic frame_clock;
+  logic pass_clock;
+  logic position_clock;
+  logic release_clock;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (test_mode),
+    .gated_clk   (frame_clock)
+  );
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (frame_start | pair_reload),
+    .test_enable (test_mode),
+    .gated_clk   (pass_clock)
+  );
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (frame_start | step),
+    .test_enable (test_mode),
+    .gated_clk   (position_clock)
+  );
+
+  clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (end_send),
+    .test_enable (test_mode),
+    .gated_clk   (release_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
+    frame_number    <= queue_head[32:25];
+    frame_truncated <= queue_head[24:19];
+    frame_count     <= head_count;
+    frame_base      <= head_base;
+  end
+
+  always_ff @(posedge pass_clock) begin
     if (frame_start) begin
-      frame_number    <= queue_head[32:25];
-      frame_truncated <= queue_head[24:19];
-      frame_count     <= head_count;
-      frame_base      <= head_base;
-      run_length      <= FIRST_LENGTH;
-      pair_offset     <= 10'd0;
-      pair_left       <= (head_count > FIRST_PAIR) ? FIRST_PAIR : head_count;
-      source_first    <= 1'b1;
-      last_pair       <= head_count <= FIRST_PAIR;
-      final_pass      <= head_count <= FIRST_PAIR;
-    end else if (pair_end && !(last_pair && final_pass)) begin
+      run_length  <= FIRST_LENGTH;
+      pair_offset <= 10'd0;
+      last_pair   <= head_count <= FIRST_PAIR;
+    end else begin
       run_length  <= next_length;
       pair_offset <= next_offset;
-      pair_left   <= next_pair_left;
       last_pair   <= next_last;
-      if (last_pair) begin
-        source_first <= ~source_first;
-        final_pass   <= next_final;
-      end
-    end else if (step) begin
-      pair_left <= pair_left - 10'd1;
-    end
-    if (end_send) begin
-      store_release_count <= frame_count;
     end
   end
 
-  // STREAM WORD
+  // A pair ends on a step, so the step's gate also covers the pair's reload.
+  always_ff @(posedge position_clock) begin
+    if (frame_start) begin
+      out_address <= head_base;
+    end else if (pair_end) begin
+      out_address <= next_address_a;
+    end else begin
+      out_address <= out_address + 9'd1;
+    end
+    if (frame_start) begin
+      pair_left <= (head_count > FIRST_PAIR) ? FIRST_PAIR : head_count;
+    end else if (pair_reload) begin
+      pair_left <= next_pair_left;
+    end else begin
+      pair_left <= pair_left - 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    if (frame_start) begin
+      source_first <= 1'b1;
+      final_pass   <= head_count <= FIRST_PAIR;
+    end else if (pair_reload && last_pair) begin
+      source_first <= ~source_first;
+      final_pass   <= next_final;
+    end
+  end
+
+  always_ff @(posedge release_clock) begin
+    store_release_count <= frame_count;
+  end
+
+  // STREAM WORD
+  logic stream_clock;
+
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      ((begin_pending & stream_free) | (step & final_pass) | end_send),
+    .test_enable (test_mode),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
     if (begin_pending && stream_free) begin
       stream_kind <= KIND_BEGIN;
       stream_data <= frame_word;
     end else if (step && final_pass) begin
       stream_kind <= KIND_HIT;
       stream_data <= step_word;
-    end else if (end_send) begin
+    end else begin
       stream_kind <= KIND_END;
       stream_data <= frame_word;
     end
