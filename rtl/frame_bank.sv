@@ -31,23 +31,58 @@ module frame_bank (
   logic [31:0] write_data_q;
   logic        read_enable_q;
   logic [8:0]  read_address_q;
+  logic        read_taken;      // port B read in the last cycle, or BIST running
   logic [31:0] macro_dout;
+  logic        write_clock;
+  logic        address_clock;
+  logic        capture_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable_q <= 1'b0;
       read_enable_q  <= 1'b0;
+      read_taken     <= 1'b0;
     end else begin
       write_enable_q <= write_enable;
       read_enable_q  <= read_enable;
+      read_taken     <= read_enable_q | bist_en;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gated_clk   (write_clock)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_mode),
+    .gated_clk   (address_clock)
+  );
+
+  // The macro holds its read data until the next read, so the capture register loads only in
+  // the cycle after a read and still follows the macro in every cycle.
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_address_q <= write_address;
     write_data_q    <= write_data;
-    read_address_q  <= read_address;
-    read_data       <= macro_dout;
+  end
+
+  always_ff @(posedge address_clock) begin
+    read_address_q <= read_address;
+  end
+
+  always_ff @(posedge capture_clock) begin
+    read_data <= macro_dout;
   end
 
   // PORT COLLISION
