@@ -26,8 +26,23 @@ module sort_buffer (
 
   // The merge loop drives the pins from its own registers, so there is no input stage here.
   logic [31:0] macro_dout;
+  logic        read_taken;      // port B read in the last cycle, or BIST running
+  logic        capture_clock;
 
   always_ff @(posedge clk) begin
+    read_taken <= read_enable | bist_en;
+  end
+
+  // The macro holds its read data until the next read, so the capture register loads only in
+  // the cycle after a read and still follows the macro in every cycle.
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     read_data <= macro_dout;
   end
 
