@@ -181,13 +181,13 @@ set scan_twins {
 # every 30.24 um in both axes, so the core side and its origin are whole multiples of that step.
 set core_step 30.24
 
-# The outline is fixed at RTL freeze, so that an ECO or a repair change cannot move the die: 53% of
-# the frozen netlist's measured cell area after scan, tree and repair (1,325,824 um2) and the ten
-# SRAMs' area gives a core of 2,328.48 um (77 steps of 30.24 um), and the pad ring around it a die
-# of 3,055 um (Implementation plan, section "RTL freeze"). The estimate from the netlist is still
-# printed beside it.
-set core_side 2328.48
-set die_side 3055
+# The outline is fixed in the plan, so that a repair change cannot move the die. For release 1.3, 53%
+# of the estimated cell area after scan, tree and repair (1,235,000 um2) and the ten SRAMs' area
+# gives a core of 2,268.00 um (75 steps of 30.24 um), and the pad ring around it a die of 2,994 um
+# (Implementation plan, section "Power and area"). The estimate from the netlist is still printed
+# beside it.
+set core_side 2268.0
+set die_side 2994
 
 # Bond pads (70 um) and the seal ring lie outside the pads, and the core ring between pads and core.
 set pad_offset 140.0

@@ -171,6 +171,31 @@ reason = "spi_cs_n resets the SPI bit counter and shift register directly. SCLK 
 [power]
 workload = "test=workload,seed=1"
 
+# GOALS OF RELEASE 1.3
+# Against the release 1.2 base as sign-off measured it (Implementation plan, section "Power and
+# area"): core power 48.643 mW less 15%, cell area 1,341,420 um2 less 5%, the outline at 53% of the
+# estimated area, and no worse setup in func and bist at the slow corner than 1.2's +0.162 ns.
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 41.34
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1274349
+
+[[goal]]
+figure = "die_area_um2"
+max = 8964036
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.162
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.162
+
 # COVERAGE
 # A group holds at most 14 hits. A link sends at most one hit every eight link cycles, and a frame
 # takes only hits whose last nibble falls in its own frame or one of the six after it. Once the
