@@ -175,6 +175,7 @@ module hcs_core #(
   logic [LINKS-1:0] low_tot_pulse;
 
   hit_router u_hit_router (
+    .test_mode          (test_mode),
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .soft_reset         (core_reset),

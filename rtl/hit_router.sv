@@ -1,5 +1,6 @@
 // Hit router with the acceptance rules, bank state, frame close order and bank reuse interlock.
 module hit_router (
+  input  logic             test_mode,
   input  logic             clk,
   input  logic             rst_n,
   input  logic             soft_reset,
@@ -204,47 +205,116 @@ module hit_router (
   end
 
   // WRITE AND CLOSE DATA
-  always_ff @(posedge clk) begin
-    if (served_write) begin
-      bank_write_address    <= hit_count[served_bank][8:0];
-      bank_write_data[31:1] <= head_word[served];
-    end
-    if (close_fire) begin
-      close_frame     <= close_next;
-      close_count     <= hit_count[close_bank];
-      close_truncated <= truncated[close_bank];
-    end
+  logic write_clock;
+  logic close_clock;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (served_write),
+    .test_enable (test_mode),
+    .gated_clk   (write_clock)
+  );
+
+  clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close_fire),
+    .test_enable (test_mode),
+    .gated_clk   (close_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    bank_write_address    <= hit_count[served_bank][8:0];
+    bank_write_data[31:1] <= head_word[served];
+  end
+
+  always_ff @(posedge close_clock) begin
+    close_frame     <= close_next;
+    close_count     <= hit_count[close_bank];
+    close_truncated <= truncated[close_bank];
   end
 
   assign bank_write_data[0] = 1'b0;
 
   // BANK STATE UPDATE
   // At the start every bank opens for the first frame at or after frame_core that maps to it.
+  logic next_clock;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (starting | close_fire),
+    .test_enable (test_mode),
+    .gated_clk   (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    close_next <= starting ? frame_core : close_next + 8'd1;
+  end
+
   always_ff @(posedge clk) begin
-    if (starting) begin
-      close_next <= frame_core;
-      for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (starting || (drain_finish && drain_bank == 3'(b))) begin
+        drained[b] <= 1'b1;
+      end
+      if (!starting && close_fire && close_bank == 3'(b)) begin
+        drained[b] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank_state
+    logic bank_close;
+    logic bank_write;
+    logic bank_truncate;
+    logic open_clock;
+    logic count_clock;
+    logic truncated_clock;
+
+    assign bank_close    = close_fire & (close_bank == 3'(b));
+    assign bank_write    = served_write & (served_bank == 3'(b));
+    assign bank_truncate = serve & rule_truncate[served] & (served_bank == 3'(b));
+
+    clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (starting | bank_close),
+      .test_enable (test_mode),
+      .gated_clk   (open_clock)
+    );
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (starting | bank_close | bank_write),
+      .test_enable (test_mode),
+      .gated_clk   (count_clock)
+    );
+
+    clock_gate u_truncated_gate (
+      .clk         (clk),
+      .enable      (starting | bank_close | bank_truncate),
+      .test_enable (test_mode),
+      .gated_clk   (truncated_clock)
+    );
+
+    always_ff @(posedge open_clock) begin
+      if (starting) begin
         open_high[b] <= frame_core[7:3] + {4'd0, 3'(b) < frame_core[2:0]};
+      end else begin
+        open_high[b] <= open_high[b] + 5'd1;
+      end
+    end
+
+    always_ff @(posedge count_clock) begin
+      if (starting || bank_close) begin
         hit_count[b] <= 10'd0;
+      end else begin
+        hit_count[b] <= hit_count[b] + 10'd1;
+      end
+    end
+
+    always_ff @(posedge truncated_clock) begin
+      if (starting || bank_close) begin
         truncated[b] <= 6'd0;
-        drained[b]   <= 1'b1;
-      end
-    end else begin
-      if (served_write) begin
-        hit_count[served_bank] <= hit_count[served_bank] + 10'd1;
-      end
-      if (serve && rule_truncate[served]) begin
-        truncated[served_bank][served] <= 1'b1;
-      end
-      if (drain_finish) begin
-        drained[drain_bank] <= 1'b1;
-      end
-      if (close_fire) begin
-        close_next              <= close_next + 8'd1;
-        open_high[close_bank]   <= open_high[close_bank] + 5'd1;
-        hit_count[close_bank]   <= 10'd0;
-        truncated[close_bank]   <= 6'd0;
-        drained[close_bank]     <= 1'b0;
+      end else begin
+        truncated[b] <= truncated[b] | (6'd1 << served);
       end
     end
   end
