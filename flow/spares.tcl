@@ -168,6 +168,24 @@ proc spare_site_ok {x y} {
   return 1
 }
 
+# Sites clamped to the core's edge can fall on one another, so a site must clear every chosen one.
+proc spare_clear_of {x y sites} {
+  set first [spare_first_row $x $y]
+  set footprint [list [expr {$x - $::spare_width / 2}] $first [expr {$x + $::spare_width / 2}] \
+    [expr {$first + $::spare_cluster_rows * $::spare_row_height}]]
+  foreach site $sites {
+    lassign $site other_x other_y
+    set other_first [spare_first_row $other_x $other_y]
+    set other [list [expr {$other_x - $::spare_width / 2 - $::spare_site_width}] $other_first \
+      [expr {$other_x + $::spare_width / 2 + $::spare_site_width}] \
+      [expr {$other_first + $::spare_cluster_rows * $::spare_row_height}]]
+    if {[spare_overlaps $footprint $other]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # REGISTERS
 # Every register of the core, in buckets of the reach, by the centre of its cell. Legalization
 # moves some registers far from where global placement left them (a link receiver's register by
@@ -254,7 +272,7 @@ proc spare_choose_sites {x0 y0} {
     for {set i [expr {-1 - ($j % 2)}]} {$x0 + $i * $reach < [$core xMax]} {incr i 2} {
       set x [expr {min(max($x0 + $i * $reach, [$core xMin] + $::spare_width), [$core xMax] - $::spare_width)}]
       set y [expr {min(max($y0 + $j * $reach, [$core yMin] + $::spare_width), [$core yMax] - $::spare_width)}]
-      if {![spare_site_ok $x $y]} {
+      if {![spare_site_ok $x $y] || ![spare_clear_of $x $y $sites]} {
         continue
       }
       set near [spare_near $x $y]
@@ -285,7 +303,7 @@ proc spare_choose_sites {x0 y0} {
         }
         foreach site $::spare_cover_bucket($i,$j) {
           lassign $site x y
-          if {abs($x - $rx) + abs($y - $ry) > $reach} {
+          if {abs($x - $rx) + abs($y - $ry) > $reach || ![spare_clear_of $x $y $sites]} {
             continue
           }
           set count 0
