@@ -93,8 +93,17 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
 puts "SRAM clock delay buffers: $delay_buffers"
 
 # TIMING REPAIR
+# Setup repair would merge leaves of the SRAM broadcast trees that the placement stage planned, and
+# the finish stage would split them again, so the trees are held through it.
+set broadcast_cells [get_cells -quiet sram_broadcast*]
+set broadcast_nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $broadcast_cells -filter "direction == output"]]
+puts "SRAM broadcast trees held through repair: [llength $broadcast_cells] buffers, [llength $broadcast_nets] nets"
+set_dont_touch $broadcast_cells
+set_dont_touch $broadcast_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $broadcast_nets
+unset_dont_touch $broadcast_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -31,9 +31,9 @@ proc master_area {name} {
 }
 
 # CORE SIZE
-# The netlist's cell area grows by the scan twins of its flops and by a tie cell for each tied
-# input, then by the clock tree, the timing repair and the hold cells; macros and that estimate
-# fill the target share of the core.
+# The netlist's cell area grows by the scan twins of its flops and by the tie cells that placement
+# shares out among the tied inputs, then by the clock tree, the timing repair and the hold cells;
+# macros and that estimate fill the target share of the core.
 set cell_area 0.0
 set macro_area 0.0
 set scan_area 0.0
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
           set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-          set tie_area [expr {$tie_area + ($loads - 1) * $area}]
+          set tie_area [expr {$tie_area + (ceil(double($loads) / $tie_share_fanout) - 1) * $area}]
           incr tie_count $loads
         }
       }

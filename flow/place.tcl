@@ -257,6 +257,57 @@ if {[file exists flow/scan_stitch.tcl]} {
 foreach flop $pin_registers {
   $flop setPlacementStatus PLACED
 }
+
+# TIE SHARING
+# The tie cells beside each flop's unused reset (about 11,000) took 6% of the cell area. Once global
+# placement has put the flops in place, neighbouring inputs in one square of the grid share a tie
+# cell, a few to a tie to leave room for a diode under the fanout limit. SRAM pins keep their own.
+set shared_ties 0
+set removed_ties 0
+foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
+  set squares [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [$net getITerms] $output]
+    if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    lassign [[$load getInst] getLocation] x y
+    dict lappend squares "[expr {int($x / ($tie_share_square * $dbu))}],[expr {int($y / ($tie_share_square * $dbu))}]" \
+      [list $inst $net $load $x $y]
+  }
+  dict for {square members} $squares {
+    for {set first 0} {$first < [llength $members]} {incr first $tie_share_fanout} {
+      set group [lrange $members $first [expr {$first + $tie_share_fanout - 1}]]
+      lassign [lindex $group 0] kept_inst kept_net
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member inst net load x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$inst ne $kept_inst} {
+          $load disconnect
+          $load connect $kept_net
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          incr removed_ties
+        }
+      }
+      $kept_inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      incr shared_ties
+    }
+  }
+}
+puts "Tie sharing: $shared_ties tie cells serve the flops' tied inputs, $removed_ties removed"
 source flow/spares.tcl
 
 # ELECTRICAL REPAIR

@@ -231,6 +231,8 @@ set macro_strap_offset 6.0
 # PLACEMENT
 set place_density 0.60
 set tie_separation 2.0
+set tie_share_square 50.0
+set tie_share_fanout 6
 set pin_register_shift 40.0
 set routing_layers Metal2-Metal5
 # The route stage puts an antenna diode at every SRAM input pin, so a broadcast buffer drives at
@@ -241,6 +243,9 @@ set broadcast_sram_weight 2
 
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
+# The core clock's skew budget at the slow corner (Implementation plan, section "Power and area").
+set skew_budget_clock core_clk
+set skew_budget_ns 0.40
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
