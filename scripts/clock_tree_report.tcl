@@ -89,6 +89,20 @@ if {$parasitics eq "extracted"} {
     report_parasitic_annotation -report_unannotated
   }
   set unannotated 0
+  set unannotated_names {}
+  set pad_port_nets 0
+  proc pad_port_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL" || [llength [$net getBTerms]] != 1} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isPad]} {
+        return 0
+      }
+    }
+    return 1
+  }
   foreach line [split $annotation "\n"] {
     set name [string map {\\ ""} [string trim $line]]
     if {$name eq "" || [string match {Found *} $name]} {
@@ -99,12 +113,26 @@ if {$parasitics eq "extracted"} {
       set pin [get_ports -quiet $name]
     }
     set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    # A port joins its pad at the pad's own pin, so that net has no wire to extract.
+    if {[llength $net] != 1 || [catch {get_full_name $net} net_name]} {
+      set net ""
+      set net_name $name
+    }
+    if {[pad_port_net $net_name]} {
+      incr pad_port_nets
+      continue
+    }
+    # A pin on no net, such as a spare cell's output, has nothing to annotate.
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       incr unannotated
+      if {[llength $unannotated_names] < 10} {
+        lappend unannotated_names $net_name
+      }
     }
   }
+  lappend lines "$pad_port_nets nets join a port to its pad without a wire and have no parasitics"
   if {$unannotated > 0} {
-    lappend problems "$unannotated loaded nets have no parasitics from $spef_file"
+    lappend problems "$unannotated loaded nets have no parasitics from $spef_file, among them [join $unannotated_names {, }]"
   }
 } elseif {$clock_wire_rc eq ""} {
   lappend lines "parasitics estimated from the placement"
@@ -292,6 +320,25 @@ foreach clock_name $clock_names {
       set without [format %10s -]
     }
     lappend lines "[summary_line "$clock_name $class" [dict get $by_class $class]] $without"
+  }
+}
+
+# SKEW BUDGET
+# The spread of the latest arrivals over every sink of the budgeted clock but a forwarded port,
+# judged at the slow corner only.
+if {$corner eq "slow" && $skew_budget_clock in $clock_names} {
+  set budget_arrivals {}
+  foreach name [dict get $clock_sinks $skew_budget_clock] {
+    if {[dict get $sink_class $name] ne "forwarded_port"} {
+      lappend budget_arrivals [dict get $sink_arrival $name]
+    }
+  }
+  lassign [summary $budget_arrivals] count low median high
+  set spread [expr {$high - $low}]
+  lappend lines "" [format "SKEW BUDGET: %s spread %.3f ns over %d sinks (%.3f to %.3f), at most %.3f ns" \
+    $skew_budget_clock $spread $count $low $high $skew_budget_ns]
+  if {$spread > $skew_budget_ns} {
+    lappend problems [format "%s skew %.3f ns is over its budget of %.3f ns" $skew_budget_clock $spread $skew_budget_ns]
   }
 }
 
