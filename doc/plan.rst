@@ -677,3 +677,210 @@ gives 3,054.24 um, rounded up to a die of 3,055 um square (9,333,025 um2,
 within the specification's goal of at most 9,333,100 um2). The floorplan
 still prints the side that the netlist in hand would ask for, and the
 floorplan check reports utilization against 53%.
+
+Power and area
+--------------
+
+Release 1.3 recovers power and area on a new base without changing what
+the pins or the registers show. The figures to start from are sign-off's on
+the release 1.2 base (``signoff run --only power`` on the layout of
+``211aa89``, run record Power per unit, release 1.2): 64.03 mW on the
+workload, of which 15.39 mW are pads, so 48.64 mW of core power, and
+1,341,420 um2 of cells. The core power splits into 40.83 mW internal, 23.18
+mW switching (13.54 of them in the pads), 0.02 mW leakage and 0.29 mW in the
+SRAMs. By unit the clock tree draws 14.53 mW (30%), the framer 5.74, the
+register file 5.42, the clusterer 4.83, the merge engine 2.83, the run
+former 2.71, the sorted FIFO 2.43, the frame banks 3.27 and the six link
+FIFOs 4.46 together.
+
+Almost all of this is flip-flops clocked every cycle. Only the clusterer
+(291 gates on 4,599 flops) and the BIST gate their clocks. Everywhere else a
+register that holds its value reloads it through an enable mux, so its
+clock pin, its share of the tree and the mux toggle for nothing. A FIFO
+entry is written once in eight or more cycles, a counter steps once per
+event and a configuration register once per SPI write.
+
+Changes
+~~~~~~~
+
+Each bank of four or more flops that loads on an enable low in most cycles
+gets a gate from the ``clock_gate`` wrapper (``sg13g2_slgcp_1``), whose
+enable is exactly the condition on which the bank changed before, soft
+resets and clears included, and whose test enable is ``test_mode``. The
+bank then loads unconditionally on the gated clock and its enable logic
+goes. Gains are estimated from the 1.2 unit power (the flops' share of a
+unit, less the cycles in which the gate opens) and from synthesis of each
+unit before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Units
+     - Gates / flops
+     - Power (mW)
+     - Area (um2, synthesis)
+   * - one gate per link FIFO entry, on the link clock
+     - link FIFOs
+     - 48 / 1,920
+     - -2.7
+     - -37,900
+   * - one gate per synchronous FIFO entry
+     - sorted FIFO, framer word FIFO, cluster event queue
+     - 50 / 1,748
+     - -7.2
+     - -35,000
+   * - cluster count, beat shift and output bus registers
+     - framer
+     - 3 / 49
+     - -0.2
+     - 0
+   * - one gate per counter, per configuration bank and for the answer
+     - register file
+     - 60 / 969
+     - -4.8
+     - -8,700
+   * - store, descriptor, pointer, gather and write registers
+     - run former
+     - 14 / 291
+     - -1.2
+     - small
+   * - queue, run, address, write, frame and stream registers
+     - merge engine
+     - 17 / 463
+     - -2.0
+     - small
+   * - write channel, read address and read capture registers
+     - frame banks, sort buffers
+     - 26 / 720
+     - -2.9
+     - small
+   * - write and close data, per-bank open, count and truncation registers
+     - hit router
+     - 27 / 240
+     - -1.0
+     - -2,400
+   * - leaves below the new gates quiet in most cycles (48% of the sinks)
+     - clock tree
+     - 
+     - -3.3
+     - 
+   * - the gates' own latches, clocked every cycle
+     - all of the above
+     - 
+     - +0.9
+     - +6,900
+
+Together the estimate is 24 mW less core power, about 24 mW (50% under
+1.2), and 97,000 um2 less synthesized area (961,716 to 864,699 um2 for the
+same RTL before and after).
+
+The layout adds one change of its own. Every flop without a reset has its
+``RESET_B`` tied high, and placement gave each such input a tie cell of its
+own: 11,250 ties, 81,600 um2 or 6% of the 1.2 cell area. After global
+placement the tied inputs in one 50 um square now share a tie, six to a
+tie so that a diode still fits under the fanout limit of 8. That removes
+about 8,000 ties, some 58,000 um2. We leave three candidates alone:
+
+* Registers without reset save nothing here. Every flop of the kit has a
+  reset pin, the scan flop with reset (``sg13g2_sdfrbpq_1``) is the
+  smallest one, and a flop without reset needs a tie cell.
+* SRAM enables are already high only in a cycle with an access, and the
+  ten SRAMs draw 0.29 mW in all.
+* The register file's read multiplexer is already an AND-OR tree of the
+  decoded address, close to the least logic that selects every bit, and a
+  form written out by hand made the chip larger.
+
+Risks
+~~~~~
+
+* Timing. A gate's enable is timed against the gate's own clock pin,
+  which sits higher in the tree than its flops, so the enable path has less
+  of the cycle. The enables are write decodes and event strobes a few
+  levels deep. The output bus registers now sit behind a gate too, so the
+  port skew of ``core_clk`` covers one more tree branch.
+* Scan. Every gate is transparent with ``test_mode`` high, so every gated
+  flop shifts on every scan clock, as the clusterer's already do. In
+  capture, with ``test_mode`` high, a gated bank loads every cycle, which
+  changes what a capture pattern would see. The project runs no capture
+  patterns, and scan capture remains untimed.
+* Resets. Asynchronous resets stay on the flops. A gate's enable also
+  holds while the reset is asserted, so that a register with a reset value
+  other than zero loads it in a two-state simulation that starts in reset.
+* Crossings. The link FIFO entries are gated on the write clock by the
+  write side's own decode, and are still read only below the synchronized
+  write pointer. The register file's configuration gates take the same
+  request handshake that selected its enable muxes before.
+
+Outline
+~~~~~~~
+
+Cell area after scan, tree and repair was 1.18 times the synthesized area
+plus the scan flops' extra area on the 1.2 base (1,341,420 um2 against
+959,633 + 176,828 um2). For 1.3 that gives (869,165 + 12,205 x 14.5) x 1.18
+= 1,235,000 um2. With the SRAMs' 1,506,501 um2 at 53% the core would be
+2,274 um on a side, 75.2 steps of 30.24 um. We take 75 steps, a core of
+2,268.00 um square (53.3% at the estimate), and with the same 362.88 um to
+the die's edge a die of 2,994 um square (8,964,036 um2, 4% under 1.2 and
+within the specification's 9,333,100 um2). The floorplan places the pads,
+the SRAM rows, the monitor keep-out, the grid and the ring from the core's
+origin and side, so nothing else moves by hand. Tie sharing came after the
+outline and the goals were set, and they were left as they were; with it
+the cells after the tree came to 1,209,000 um2 on the first 1.3 layout.
+
+Targets
+~~~~~~~
+
+Sign-off on the 1.3 layout is held against the 1.2 base, power on
+``test=workload,seed=1`` as sign-off runs it. These are goals in the
+sign-off configuration, set before the layout ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 base
+     - Goal for 1.3
+     - Estimate
+   * - core power (``power_mw - pad_power_mw``)
+     - 48.64 mW
+     - at most 41.34 mW (15% less)
+     - about 25 mW
+   * - cell area (``cell_area_um2``)
+     - 1,341,420 um2
+     - at most 1,274,349 um2 (5% less)
+     - about 1,235,000 um2, less the shared ties
+   * - die area
+     - 9,333,025 um2
+     - at most 8,964,036 um2
+     - 8,964,036 um2
+   * - worst setup, func and bist, slow corner
+     - +0.162 ns (ECO), +0.164 ns (base)
+     - at least +0.162 ns
+     - 
+   * - ``core_clk`` skew, slow corner, finished layout
+     - 0.322 ns over registers in sign-off's timing
+     - at most 0.40 ns
+     - 
+
+Every other target of 1.2 stands: hold in every mode and corner, 0.420 ns
+of SRAM pin slack, IR drop, hold cells, eight chains within 10 flops of
+each other, March C- on the routed netlist, and spares at 1 to 2% of the
+cells with every register within 200 um of one.
+
+The skew budget follows from the margins. The SRAM read path keeps about
+0.7 ns at the slow corner against the 0.420 ns required, so an SRAM clock
+pin may run at most 0.28 ns late of its capture registers, and we allow
+the whole tree 0.40 ns, 5% of the period, so that the gated branches,
+which the tree builder balances only coarsely, and the SRAM pins stay
+within it. Hold scales with the fast corner, where a spread of 0.40 ns at
+the slow corner is about 0.18 ns; hold repair covered 0.14 ns at the fast
+corner in 1.2 with 1.26% of the area in delay cells, and at 0.18 ns we
+expect under 2%, against the limit of 8%. Skew is the spread of the latest
+clock arrivals at the slow corner in func over every ``core_clk`` sink
+(flops, gated flops, lockup latches and SRAM clock pins), with the
+finished layout's extracted parasitics, and ``make clock-tree-report``
+fails above 0.40 ns. Sign-off's own ``clock_skew_ns`` of the 1.2 base,
+0.699 ns, is the spread of ``scan_clk`` in shift mode, where the link and
+SPI registers join the core tree through their clock muxes, and is not
+this figure.
