@@ -239,3 +239,102 @@ since the design's behaviour is sound and only the close rule left it out.
        agreement.
      - ``+test=late,queued`` (the held frame's hit taken, and a hit that
        must still be dropped after the waiting frame has gone)
+
+Release 1.3 review
+------------------
+
+We reviewed the plan's section "Power and area" and the RTL of commits
+``476060f`` to ``33c5eec``, with the hit router's gates read as the working
+tree held them, uncommitted. Scan capture, an equivalence run against
+release 1.2, the full sign-off command, the clusterer's older gates, the scan
+scripts and the hold repair were not reviewed or run.
+
+The cases were worked on ``8084463`` through the locked bench (17 of 17
+passed), the four-state run, March C- on the synthesized netlist (both
+passed) and one layout built by ``make finish``, with one spare site that
+overlapped another left out so that placement could finish (DR13-1). On that
+layout sign-off's crossing (18 of 18), placement and slack checks passed,
+with a worst func setup of +0.384 ns at the slow corner, ``make sram-slack``
+passed (worst 0.635 ns), and sign-off's power on the workload was 35.90 mW,
+20.51 mW without pads, under the plan's estimate of about 25 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR13-1
+     - blocker
+     - At the 1.3 outline the placement stage stops at its placement check
+       (``DPL-0033``). The spare site chooser clamps sites to the core's edge
+       and adds cover sites without testing them against the sites already
+       chosen, and cluster ``spare_063`` lands on four cells of
+       ``spare_060``. ``make place`` fails on ``8084463``, and with it the
+       flow that CI runs through placement.
+     - A site whose three-row footprint, with a site of margin, overlaps a
+       chosen cluster is moved or dropped, and the 200 um reach of every
+       register is checked again afterwards.
+     - ``make place`` at the 1.3 outline, open. With the site dropped,
+       placement finished with 66 clusters. The reach was not checked.
+   * - DR13-2
+     - major
+     - The ``core_clk`` skew budget of 0.40 ns is met after the tree stage
+       and missed on the finished layout. ``make clock-tree-report-cts``
+       gives a spread of 0.285 ns after the tree stage, with placement
+       estimates, and ``make clock-tree-report`` 0.532 ns after the finish
+       stage, with extracted parasitics (2.443 ns at gated region flops of the clusterer to 2.974 ns at the
+       run former's ``flight_valid`` and ``drain_valid``, which are not
+       gated). The derivation also starts from an SRAM read margin of
+       0.7 ns, where release 1.2 measured 0.512 ns, so its 0.28 ns for an
+       SRAM clock pin is not what the budget protects.
+     - The budget stands. The tree is rebalanced after repair (the router's
+       skew bound, or delay on the earliest leaves), and the finish stage
+       runs the budget check. SRAM pins keep their own check, and the plan
+       derives the budget from measured slack.
+     - ``make clock-tree-report`` on the finished layout, open (0.532 ns)
+   * - DR13-3
+     - major
+     - The cell area goal is missed on the first layout of the 1.3 RTL. By
+       the floorplan check's count (fill and decap left out) the finished
+       layout holds 1,275,416 um2 of cells against the goal of at most
+       1,274,349 um2 and the estimate of 1,235,000 um2. The step from
+       synthesis plus scan flops (1,046,137 um2) to the finished layout was
+       1.22, not the 1.18 of release 1.2, and utilization came to 54.1%.
+     - Area is recovered before the next layout, and the outline's factor is
+       taken from this layout. The outline can stay, since utilization is
+       within the floorplan check's 2.5 points of 53%.
+     - Sign-off's goal ``cell_area_um2``, open (not run on this layout, the
+       figure is our own count)
+   * - DR13-4
+     - minor
+     - Every new gate takes ``test_mode`` as its test enable, so in scan
+       capture every gate is open and no pattern observes its enable. A
+       stuck-at-0 on the enable of ``u_hit_limit_gate`` passes scan shift
+       and any capture pattern, and ``HIT_LIMIT`` can then never be
+       written. In 1.2 the same fault sat on an enable mux that capture
+       could observe.
+     - None in the RTL, since the project runs no capture patterns and the
+       specification asks for clean shift only. The test-mode description
+       says that the gates' enables are not covered by scan.
+     - Open (no capture patterns). The function is covered by
+       ``+test=registers``.
+   * - DR13-5
+     - minor
+     - Six registers now hold their value in cycles in which 1.2 reloaded
+       them. In a cycle without a write, 1.2's ``write_data_q`` took the
+       router's bus and 1.3 keeps the last hit, and ``write_address_q``,
+       ``read_address_q``, both capture registers and the run former's
+       ``drain_word`` behave alike. The pins do not change, since the macro
+       ignores its inputs without an enable and holds ``B_DOUT`` between
+       reads, but with the SRAM as a box an equivalence run of ``3c7991a``
+       against ``8084463`` cannot match these registers.
+     - None in the RTL. The claim that pins and registers are unchanged
+       rests on the bench and on the macro holding its read data, as the
+       kit's model does. An equivalence run against 1.2 lists these
+       registers as expected differences.
+     - The locked bench and March C- on the netlist. Equivalence against
+       1.2 open, not run.
