@@ -244,19 +244,21 @@ Release 1.3 review
 ------------------
 
 We reviewed the plan's section "Power and area" and the RTL of commits
-``476060f`` to ``33c5eec``, with the hit router's gates read as the working
-tree held them, uncommitted. Scan capture, an equivalence run against
-release 1.2, the full sign-off command, the clusterer's older gates, the scan
-scripts and the hold repair were not reviewed or run.
+``476060f`` to ``33c5eec`` and ``4df568a`` (the hit router's gates). Scan
+capture, an equivalence run against release 1.2, the full sign-off command,
+the clusterer's older gates, the scan scripts and the hold repair were not
+reviewed or run.
 
 The cases were worked on ``8084463`` through the locked bench (17 of 17
 passed), the four-state run, March C- on the synthesized netlist (both
 passed) and one layout built by ``make finish``, with one spare site that
-overlapped another left out so that placement could finish (DR13-1). On that
-layout sign-off's crossing (18 of 18), placement and slack checks passed,
-with a worst func setup of +0.384 ns at the slow corner, ``make sram-slack``
-passed (worst 0.635 ns), and sign-off's power on the workload was 35.90 mW,
-20.51 mW without pads, under the plan's estimate of about 25 mW.
+overlapped another left out so that placement could finish (DR13-1). That
+layout predates the hit router's gates, tie sharing (``8f0fd54``) and the
+spare fix (``28c3f01``). On it sign-off's crossing (18 of 18), placement
+and slack checks passed, with a worst func setup of +0.384 ns at the slow
+corner, ``make sram-slack`` passed (worst 0.635 ns), and sign-off's power on
+the workload was 35.90 mW, 20.51 mW without pads, under the plan's estimate
+of about 25 mW.
 
 .. list-table::
    :header-rows: 1
@@ -275,11 +277,11 @@ passed (worst 0.635 ns), and sign-off's power on the workload was 35.90 mW,
        chosen, and cluster ``spare_063`` lands on four cells of
        ``spare_060``. ``make place`` fails on ``8084463``, and with it the
        flow that CI runs through placement.
-     - A site whose three-row footprint, with a site of margin, overlaps a
-       chosen cluster is moved or dropped, and the 200 um reach of every
-       register is checked again afterwards.
-     - ``make place`` at the 1.3 outline, open. With the site dropped,
-       placement finished with 66 clusters. The reach was not checked.
+     - A site must clear every chosen cluster (``28c3f01``), and the 200 um
+       reach of every register is checked again afterwards.
+     - ``make place`` at the 1.3 outline. Not rerun here after the fix.
+       With the site dropped, placement finished with 66 clusters, and the
+       reach was not checked.
    * - DR13-2
      - major
      - The ``core_clk`` skew budget of 0.40 ns is met after the tree stage
@@ -304,9 +306,10 @@ passed (worst 0.635 ns), and sign-off's power on the workload was 35.90 mW,
        1,274,349 um2 and the estimate of 1,235,000 um2. The step from
        synthesis plus scan flops (1,046,137 um2) to the finished layout was
        1.22, not the 1.18 of release 1.2, and utilization came to 54.1%.
-     - Area is recovered before the next layout, and the outline's factor is
-       taken from this layout. The outline can stay, since utilization is
-       within the floorplan check's 2.5 points of 53%.
+     - Tie sharing (``8f0fd54``) recovers area before the next layout, and
+       the outline's factor is taken from a finished layout. The outline can
+       stay, since utilization is within the floorplan check's 2.5 points of
+       53%.
      - Sign-off's goal ``cell_area_um2``, open (not run on this layout, the
        figure is our own count)
    * - DR13-4
