@@ -254,8 +254,8 @@ passed), the four-state run, March C- on the synthesized netlist (both
 passed) and one layout built by ``make finish``, with one spare site that
 overlapped another left out so that placement could finish (DR13-1). That
 layout predates the hit router's gates, tie sharing (``8f0fd54``) and the
-spare fix (``28c3f01``). On it sign-off's crossing (18 of 18), placement
-and slack checks passed, with a worst func setup of +0.384 ns at the slow
+spare fix (``28c3f01``). On it sign-off's crossing (18 of 18), placement,
+slack and clocks checks passed (port skew 0.285 ns), with a worst func setup of +0.384 ns at the slow
 corner, ``make sram-slack`` passed (worst 0.635 ns), and sign-off's power on
 the workload was 35.90 mW, 20.51 mW without pads, under the plan's estimate
 of about 25 mW.
@@ -300,9 +300,9 @@ of about 25 mW.
      - ``make clock-tree-report`` on the finished layout, open (0.532 ns)
    * - DR13-3
      - major
-     - The cell area goal is missed on the first layout of the 1.3 RTL. By
-       the floorplan check's count (fill and decap left out) the finished
-       layout holds 1,275,416 um2 of cells against the goal of at most
+     - The cell area goal is missed on the first layout of the 1.3 RTL.
+       Sign-off's placement check gives 1,275,416 um2 of cells (fill and
+       decap left out) on the finished layout, against the goal of at most
        1,274,349 um2 and the estimate of 1,235,000 um2. The step from
        synthesis plus scan flops (1,046,137 um2) to the finished layout was
        1.22, not the 1.18 of release 1.2, and utilization came to 54.1%.
@@ -310,8 +310,8 @@ of about 25 mW.
        the outline's factor is taken from a finished layout. The outline can
        stay, since utilization is within the floorplan check's 2.5 points of
        53%.
-     - Sign-off's goal ``cell_area_um2``, open (not run on this layout, the
-       figure is our own count)
+     - Sign-off's goal ``cell_area_um2``, open (the goals check was not
+       run, the figure is the placement check's)
    * - DR13-4
      - minor
      - Every new gate takes ``test_mode`` as its test enable, so in scan
