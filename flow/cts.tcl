@@ -116,7 +116,7 @@ foreach mode $timing_modes {
   lappend scenes ${mode}_slow ${mode}_fast
 }
 write_timing_reports cts $scenes 1
-write_static_slew cts
+write_static_slew cts 1
 report_clock_skew > $reports_dir/cts_skew.txt
 with_output_to_variable core_clock {
   report_clock_latency -clock core_clk -digits 3

@@ -100,40 +100,78 @@ proc facing_rows {sram} {
 
 set row_end [dict create]
 set shift_limit [expr {round($pin_register_shift * $dbu)}]
+
+# The first free place in the facing rows within the shift limit of the pin, nearest row first.
+proc place_at_pin {flop pin_x rows} {
+  set width [[$flop getMaster] getWidth]
+  foreach row $rows {
+    set site [[$row getSite] getWidth]
+    set row_box [$row getBBox]
+    set x [expr {$pin_x - $width / 2}]
+    if {[dict exists $::row_end $row]} {
+      set x [expr {max($x, [dict get $::row_end $row])}]
+    }
+    set x [expr {max($x, [$row_box xMin])}]
+    set x [expr {[$row_box xMin] + int(ceil(double($x - [$row_box xMin]) / $site)) * $site}]
+    if {$x + $width > [$row_box xMax] || abs($x + $width / 2 - $pin_x) > $::shift_limit} {
+      continue
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [$row_box yMin]
+    $flop setPlacementStatus FIRM
+    dict set ::row_end $row [expr {$x + $width}]
+    lappend ::pin_registers $flop
+    return 1
+  }
+  return 0
+}
+
+# Each macro's BIST fail register compares that macro's read data, whose capture registers stand
+# in the channel, so it goes among them. Left free, it sat with the BIST controller, and the
+# compare path ran from the register file to the channel and back to the controller: release
+# 1.2's worst setup path, with 3.2 mm of wire.
+proc fail_register {sram} {
+  set name [$sram getName]
+  if {[regexp {gen_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+    set macro $bank
+  } elseif {[regexp {gen_sort_buffer\\?\[(\d+)\\?\]} $name -> buffer]} {
+    set macro [expr {8 + $buffer}]
+  } else {
+    error "Macro $name is neither a frame bank nor a sort buffer"
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_core\.u_mbist\.fail\\?\[(\d+)\\?\]} [$inst getName] -> index] && $index == $macro
+        && [is_flop $inst]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "Macro $name has [llength $found] BIST fail registers, not one"
+  }
+  return [lindex $found 0]
+}
+
+set fail_registers 0
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne $sram_master} {
     continue
   }
   set rows [facing_rows $sram]
-  foreach group [sram_registers $sram] {
+  lassign [sram_registers $sram] capture launch
+  foreach group [list $capture $launch] {
     foreach entry [lsort -integer -index 1 $group] {
       lassign $entry flop pin_x
-      if {[lsearch -exact $pin_registers $flop] >= 0} {
-        continue
-      }
-      set width [[$flop getMaster] getWidth]
-      foreach row $rows {
-        set site [[$row getSite] getWidth]
-        set row_box [$row getBBox]
-        set x [expr {$pin_x - $width / 2}]
-        if {[dict exists $row_end $row]} {
-          set x [expr {max($x, [dict get $row_end $row])}]
-        }
-        set x [expr {max($x, [$row_box xMin])}]
-        set x [expr {[$row_box xMin] + int(ceil(double($x - [$row_box xMin]) / $site)) * $site}]
-        if {$x + $width > [$row_box xMax] || abs($x + $width / 2 - $pin_x) > $shift_limit} {
-          continue
-        }
-        $flop setOrient [$row getOrient]
-        $flop setLocation $x [$row_box yMin]
-        $flop setPlacementStatus FIRM
-        dict set row_end $row [expr {$x + $width}]
-        lappend pin_registers $flop
-        break
+      if {[lsearch -exact $pin_registers $flop] < 0} {
+        place_at_pin $flop $pin_x $rows
       }
     }
   }
+  set capture_x [lmap entry $capture {lindex $entry 1}]
+  set middle [expr {round(([tcl::mathfunc::min {*}$capture_x] + [tcl::mathfunc::max {*}$capture_x]) / 2.0)}]
+  incr fail_registers [place_at_pin [fail_register $sram] $middle $rows]
 }
+puts "BIST fail registers: $fail_registers placed among their macros' capture registers"
 puts "SRAM pin registers: [llength $pin_registers] placed at their pins"
 
 # SRAM BROADCAST TREES
@@ -258,6 +296,38 @@ foreach flop $pin_registers {
   $flop setPlacementStatus PLACED
 }
 
+# CLOCK GATES
+# Global placement pulls a gate towards the logic of its enable, a median 130 um from its flops on
+# the first 1.3 layout and up to 470 um, and the tree below it then spans the distance on the
+# gated clock. Each gate goes to the middle of its flops, and the enable takes the distance.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master || [$inst isDoNotTouch]} {
+    continue
+  }
+  set gated [$inst findITerm GCLK]
+  set net [$gated getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [$net getITerms] {
+    if {$load ne $gated} {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  incr moved_gates
+}
+puts "Clock gates: $moved_gates placed in the middle of their flops"
+
 # TIE SHARING
 # The tie cells beside each flop's unused reset (about 11,000) took 6% of the cell area. Once global
 # placement has put the flops in place, neighbouring inputs in one square of the grid share a tie
@@ -315,7 +385,10 @@ source flow/spares.tcl
 unset_dont_touch $broadcast_cells
 estimate_parasitics -placement
 repair_design
+# Case analysis holds the static nets, and a held net gets no wire estimate, so they are estimated
+# again once it is lifted.
 lift_static_ports
+estimate_parasitics -placement
 repair_design
 restore_constraints
 
@@ -328,7 +401,7 @@ global_connect
 estimate_parasitics -placement
 source flow/timing_report.tcl
 write_timing_reports place [lmap mode $timing_modes {string cat $mode _slow}] 0
-write_static_slew place
+write_static_slew place 1
 
 set timing_report $reports_dir/place_timing.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \

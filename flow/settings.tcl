@@ -43,20 +43,23 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg
 # optimistic on average over some 8,600 endpoints; with the platform's values they were 0.16 ns
 # pessimistic (runs, Extraction and wire estimates).
 set signal_wire_layers {Metal2 Metal3}
-set clock_wire_layers {Metal4 Metal5}
 set wire_rc_file [setting WIRE_RC_FILE $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
 
+# Clock wires are estimated from the same file. Estimated from the Metal4 and Metal5 of the LEF, the
+# tree of the first 1.3 layout was balanced to 0.315 ns and came out of extraction at 0.602 ns, its
+# long gated branches at the SRAMs up to 0.5 ns later than estimated.
 proc set_wire_estimates {} {
-  set_wire_rc -clock -layers $::clock_wire_layers
   set file [open $::wire_rc_file]
   set text [read $file]
   close $file
-  if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $text -> resistance capacitance]
-      || ![string is double -strict $resistance] || ![string is double -strict $capacitance]} {
-    error "$::wire_rc_file holds no signal wire resistance and capacitance"
+  foreach kind {signal clock} {
+    if {![regexp -line "^\\s*set_wire_rc\\s+-$kind\\s+-resistance\\s+(\\S+)\\s+-capacitance\\s+(\\S+)\\s*\$" $text -> resistance capacitance]
+        || ![string is double -strict $resistance] || ![string is double -strict $capacitance]} {
+      error "$::wire_rc_file holds no $kind wire resistance and capacitance"
+    }
+    set_wire_rc -$kind -resistance $resistance -capacitance $capacitance
+    puts "Wire estimates: $kind $resistance kohm/um, $capacitance pF/um from $::wire_rc_file"
   }
-  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-  puts "Wire estimates: signal $resistance kohm/um, $capacitance pF/um from $::wire_rc_file; clock from [join $::clock_wire_layers { and }]"
 }
 
 # STATIC PORTS
@@ -106,8 +109,13 @@ proc static_port_nets {port} {
 # Worst slew on each static port's nets with the case analysis lifted, over every mode at its first
 # scene (the slow corner), and the pins of those nets with a slew, capacitance or fanout miss. The
 # pad's board side is left out, as the finish stage's check leaves it out.
-proc write_static_slew {stage} {
+# A stage timed on placement estimates estimates the static nets again once their case analysis is
+# lifted, since a held net gets no wire; one timed on extracted parasitics keeps them.
+proc write_static_slew {stage {estimate 0}} {
   lift_static_ports
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   with_output_to_variable checks {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
@@ -232,6 +240,7 @@ set macro_strap_offset 6.0
 set place_density 0.60
 set tie_separation 2.0
 set tie_share_square 50.0
+set clock_gate_master sg13g2_slgcp_1
 set tie_share_fanout 6
 set pin_register_shift 40.0
 set routing_layers Metal2-Metal5
