@@ -353,7 +353,7 @@ module csr (
   // A write to a counter's address clears it, and the clear wins over an event.
   // The truncated counters stop at 0xFFFF, and every other counter wraps.
   logic [KINDS-1:0] link_event [LINKS];
-  logic [15:0]      link_count [LINKS][KINDS];
+  logic [LINKS-1:0][KINDS-1:0][15:0] link_count;
   logic [15:0]      frame_count;
   logic [15:0]      cluster_count;
 

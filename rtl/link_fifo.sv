@@ -19,7 +19,7 @@ module link_fifo (
   localparam int DEPTH = 8;
 
   // STORAGE
-  logic [39:0] entries [DEPTH];
+  logic [DEPTH-1:0][39:0] entries;
 
   // WRITE SIDE
   logic [3:0] write_pointer;

@@ -21,7 +21,7 @@ module sync_fifo #(
 
   localparam int POINTER = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]   memory [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
   logic [POINTER:0]   write_pointer;
   logic [POINTER:0]   read_pointer;
   logic [POINTER:0]   level;
