@@ -103,7 +103,6 @@ module out_framer (
 
   logic        shift_enable;
   logic        shift_clock;
-  logic        bus_clock;
 
   assign shift_enable = (beat_edge & (beats_left != 2'd0)) | word_start;
 
@@ -144,25 +143,22 @@ module out_framer (
   end
 
   // OUTPUT BUS
-  clock_gate u_bus_gate (
-    .clk         (clk),
-    .enable      (beat_edge),
-    .test_enable (test_mode),
-    .gated_clk   (bus_clock)
-  );
-
-  always_ff @(posedge bus_clock or negedge rst_n) begin
+  // The bus registers stand by their pads along one side of the die, so they stay on the free
+  // clock, which keeps them with the other port registers in one branch of the tree.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data  <= '0;
       out_valid <= 1'b0;
-    end else if (beats_left != 2'd0) begin
-      out_data <= beats_rest[23:12];
-    end else if (word_start) begin
-      out_data  <= fifo_word[35:24];
-      out_valid <= 1'b1;
-    end else begin
-      out_data  <= '0;
-      out_valid <= 1'b0;
+    end else if (beat_edge) begin
+      if (beats_left != 2'd0) begin
+        out_data <= beats_rest[23:12];
+      end else if (word_start) begin
+        out_data  <= fifo_word[35:24];
+        out_valid <= 1'b1;
+      end else begin
+        out_data  <= '0;
+        out_valid <= 1'b0;
+      end
     end
   end
 
