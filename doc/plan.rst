@@ -730,9 +730,9 @@ unit before and after.
      - 50 / 1,748
      - -7.2
      - -35,000
-   * - cluster count, beat shift and output bus registers
+   * - cluster count and beat shift registers
      - framer
-     - 3 / 49
+     - 2 / 36
      - -0.2
      - 0
    * - one gate per counter, per configuration bank and for the answer
@@ -797,8 +797,9 @@ Risks
 * Timing. A gate's enable is timed against the gate's own clock pin,
   which sits higher in the tree than its flops, so the enable path has less
   of the cycle. The enables are write decodes and event strobes a few
-  levels deep. The output bus registers now sit behind a gate too, so the
-  port skew of ``core_clk`` covers one more tree branch.
+  levels deep. The output bus registers stay on the free clock: they stand
+  by their pads along one side of the die, and a gate of their own put a
+  2.2 mm gated net into the port paths of ``core_clk`` for 13 flops.
 * Scan. Every gate is transparent with ``test_mode`` high, so every gated
   flop shifts on every scan clock, as the clusterer's already do. In
   capture, with ``test_mode`` high, a gated bank loads every cycle, which
@@ -811,6 +812,35 @@ Risks
   write side's own decode, and are still read only below the synchronized
   write pointer. The register file's configuration gates take the same
   request handshake that selected its enable muxes before.
+
+Layout
+~~~~~~
+
+The first 1.3 layout showed four causes in the layout itself, and the
+flow now deals with each:
+
+* Global placement pulled each clock gate towards its enable logic, a
+  median 130 um from its flops and up to 470 um, so the tree below the
+  gate spanned that distance on the gated clock. After global placement
+  each gate goes to the middle of its flops.
+* The tree was built and balanced on clock wires estimated from the LEF's
+  Metal4 and Metal5, and extraction made the long gated branches at the
+  SRAM channels up to 0.5 ns later than that (0.315 ns of spread after the
+  tree, 0.602 ns on the finished layout). Clock wires are now estimated
+  from the flow platform's correlation with the extractor, as signal wires
+  already were.
+* Each macro's BIST fail register sat with the BIST controller, while the
+  compare logic sat with the macro's capture registers in the channel and
+  the ``BIST_INVERT`` bits in the register file, so release 1.2's worst
+  path ran from the register file to the channel and back through 3.2 mm
+  of wire. The fail register of each macro is now placed among that
+  macro's capture registers before global placement, as the pin registers
+  are.
+* The static nets (``test_mode``, ``scan_en``) are held by case analysis,
+  and a held net gets no wire estimate, so the placement stage repaired
+  and reported them on pin capacitance alone, four to five times under
+  their routed slew. They are estimated again once the case analysis is
+  lifted.
 
 Outline
 ~~~~~~~
@@ -868,15 +898,18 @@ of SRAM pin slack, IR drop, hold cells, eight chains within 10 flops of
 each other, March C- on the routed netlist, and spares at 1 to 2% of the
 cells with every register within 200 um of one.
 
-The skew budget follows from the margins. The SRAM read path keeps about
-0.7 ns at the slow corner against the 0.420 ns required, so an SRAM clock
-pin may run at most 0.28 ns late of its capture registers, and we allow
-the whole tree 0.40 ns, 5% of the period, so that the gated branches,
-which the tree builder balances only coarsely, and the SRAM pins stay
-within it. Hold scales with the fast corner, where a spread of 0.40 ns at
-the slow corner is about 0.18 ns; hold repair covered 0.14 ns at the fast
-corner in 1.2 with 1.26% of the area in delay cells, and at 0.18 ns we
-expect under 2%, against the limit of 8%. Skew is the spread of the latest
+The skew budget follows from the margins. Hold scales with the fast
+corner, where a spread of 0.40 ns at the slow corner is about 0.18 ns
+(1.2's ratio of 0.140 to 0.322 ns); hold repair covered 0.14 ns at the fast
+corner in 1.2 with 1.26% of the cell area in delay cells, and at 0.18 ns we
+expect under 2%, against the limit of 8%. Setup loses at most the spread on
+a path whose capture is early, and the worst setup paths of 1.2 had +0.16
+ns at the slow corner with a spread of 0.33 ns around them, so 0.40 ns
+keeps the goal of +0.162 ns within reach of repair. The SRAM pins are held
+closer: an SRAM's read path keeps 0.512 ns against the 0.420 ns required
+(1.2), so its clock may run at most 0.09 ns late of its capture registers,
+and the tree stage puts each SRAM pin at the mean arrival of the flops.
+Skew is the spread of the latest
 clock arrivals at the slow corner in func over every ``core_clk`` sink
 (flops, gated flops, lockup latches and SRAM clock pins), with the
 finished layout's extracted parasitics, and ``make clock-tree-report``
