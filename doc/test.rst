@@ -22,8 +22,11 @@ high the chip changes as follows.
   ``rst_n`` straight to the registers, so the tester resets every register
   at once and asynchronously. ``rst_n`` must be held high while shifting
   and capturing.
-* The 292 clock gates (``sg13g2_slgcp_1``) take ``test_mode`` on their
-  test enable, so every gated clock runs.
+* The 537 clock gates (``sg13g2_slgcp_1``, from release 1.3) take
+  ``test_mode`` on their test enable, so every gated clock runs. Their
+  functional enables are therefore not observed by scan: a fault that holds
+  a gate's enable low, so that its bank can never load, passes shift and
+  would pass any capture pattern. The functional tests cover those enables.
 * The memory enables of both ports and both BIST ports of every SRAM are
   held low, so scan never writes or reads an array.
 * ``out_data[7:0]`` carry the eight chain outputs through the output muxes
