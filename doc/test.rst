@@ -22,7 +22,7 @@ high the chip changes as follows.
   ``rst_n`` straight to the registers, so the tester resets every register
   at once and asynchronously. ``rst_n`` must be held high while shifting
   and capturing.
-* The 537 clock gates (``sg13g2_slgcp_1``, from release 1.3) take
+* The 536 clock gates (``sg13g2_slgcp_1``, from release 1.3) take
   ``test_mode`` on their test enable, so every gated clock runs. Their
   functional enables are therefore not observed by scan: a fault that holds
   a gate's enable low, so that its bank can never load, passes shift and
