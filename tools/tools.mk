@@ -9,7 +9,8 @@ empty :=
 space := $(empty) $(empty)
 join_quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
-tool_versions = $(shell $(SYNTHESIS) --version; $(ROUTER) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version)
+tool_versions = $(shell $(SYNTHESIS) --version; $(ROUTER) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version) \
+  $(ROUTER_STAGE_OPTIONS)
 
 # SYNTHESIS
 # $(call synthesize,rtl files,sdc,netlist,stages folder,reports folder)
@@ -60,7 +61,11 @@ equivalence_verdict = grep -h 'Verdict: ' $(1)/check.log
 
 # LAYOUT
 # $(call route,stage script,log)
-route = THREADS='$(THREADS)' $(ROUTER) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+# Options of the router's own that the stage scripts take from the environment. The stages' stamps
+# count them with the tools' versions. The tree stage bounds the tree's skew, which the router
+# balances with a reserve of its own for what legalizing and routing add.
+ROUTER_STAGE_OPTIONS := CLOCK_TREE_OPTIONS='-max_skew 0.2'
+route = THREADS='$(THREADS)' $(ROUTER_STAGE_OPTIONS) $(ROUTER) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
 # SIMULATION
 # Own tests call the simulator through this command, followed by their file list and options.
