@@ -270,19 +270,27 @@ early: $(LAYOUT_DIR)/2_place.odb
 
 # The whole run on the layout, followed by the checks that it does not make, on the chip as built:
 # scan shift and BIST run on the final netlist, after the tree, hold cells, repair and the finish
-# stage's repair. The hand-off views, the timing reports per mode and the pad map come from the same
-# layout, and the finish stage's slack is set beside sign-off's. Each runs even when an earlier one
-# fails. SIGNOFF_FLAGS takes --record or --release.
+# stage's repair, and the clock tree report holds the core clock to its skew budget. The hand-off
+# views, the timing reports per mode and the pad map come from the same layout, the finish stage's
+# slack is set beside sign-off's, and the run's power is split by unit. Each runs even when an
+# earlier one fails. An own check whose target is listed as open in tb/pending (own:TARGET) is
+# printed as open and does not fail the run, as sign-off treats its own open items.
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OWN_TARGETS := scan-shift-final four-state bist-final floorplan-check sram-slack layout-checks \
-  finish-vs-signoff
-HANDOFF_TARGETS := handoff timing-reports timing-excerpt pad-map
+  clock-tree-report finish-vs-signoff
+HANDOFF_TARGETS := handoff timing-reports timing-excerpt pad-map power-units
 SIGNOFF_FLAGS ?=
 
 signoff: all
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	for target in $(SIGNOFF_OWN_TARGETS) $(HANDOFF_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
+	  if $(MAKE) --no-print-directory $$target; then continue; fi; \
+	  if grep -q "^own:$$target " tb/pending 2>/dev/null; then \
+	    echo "signoff: $$target failed, open in tb/pending: $$(grep "^own:$$target " tb/pending)"; \
+	  else \
+	    status=1; echo "signoff: $$target failed"; \
+	  fi; \
 	done; \
 	exit $$status
 
