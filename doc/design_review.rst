@@ -279,9 +279,9 @@ of about 25 mW.
        flow that CI runs through placement.
      - A site must clear every chosen cluster (``28c3f01``), and the 200 um
        reach of every register is checked again afterwards.
-     - ``make place`` at the 1.3 outline. Not rerun here after the fix.
-       With the site dropped, placement finished with 66 clusters, and the
-       reach was not checked.
+     - ``make place`` at the 1.3 outline, which passes with the fix (67
+       clusters), and ``make floorplan-check``, which passes: every
+       register within 191.4 um of a cluster (layout of ``8f0fd54``).
    * - DR13-2
      - major
      - The ``core_clk`` skew budget of 0.40 ns is met after the tree stage
@@ -297,7 +297,12 @@ of about 25 mW.
        skew bound, or delay on the earliest leaves), and the finish stage
        runs the budget check. SRAM pins keep their own check, and the plan
        derives the budget from measured slack.
-     - ``make clock-tree-report`` on the finished layout, open (0.532 ns)
+     - ``make clock-tree-report`` on the finished layout, open at 0.416 ns
+       after three attempts (run record Release 1.3): 0.602 ns on the first
+       layout, 0.551 ns with the gates by their flops and clock wires
+       estimated from the extraction's correlation, 0.416 ns with the tree
+       stage's skew bound; the router's repair of the routed tree changed
+       nothing. Listed in tb/pending.
    * - DR13-3
      - major
      - The cell area goal is missed on the first layout of the 1.3 RTL.
@@ -310,8 +315,9 @@ of about 25 mW.
        the outline's factor is taken from a finished layout. The outline can
        stay, since utilization is within the floorplan check's 2.5 points of
        53%.
-     - Sign-off's goal ``cell_area_um2``, open (the goals check was not
-       run, the figure is the placement check's)
+     - Sign-off's goal ``cell_area_um2`` (run record Release 1.3). The
+       layout of ``86d9ebf`` holds 1,237,440 um2 of cells by its DEF, with
+       tie sharing.
    * - DR13-4
      - minor
      - Every new gate takes ``test_mode`` as its test enable, so in scan
