@@ -1,42 +1,38 @@
 Himlung-HCS integration notes
 =============================
 
-Himlung-HCS is one flat level, ``hcs_chip``, on a 3,055 um square die in
-IHP SG13G2, with ten 512x32 SRAMs, about 51,000 standard cells and a ring
+Himlung-HCS is one flat level, ``hcs_chip``, on a 2,994 um square die in
+IHP SG13G2, with ten 512x32 SRAMs, about 39,000 standard cells from synthesis and a ring
 of 78 pads on 80 pad sites. The pins, registers and resets are specified
 in the interface document (Himlung-HCS interface), and the floorplan is
 derived in the implementation plan (Himlung-HCS plan, sections Floorplan
 and RTL freeze).
 
-Unless another run is named, the layout figures come from release 1.2,
-the ECO layout that ``make signoff`` built on a clean clone of commit
-``211aa89`` (run record Release 1.2). Its timing is signed off on the kit's
-own standard-cell Liberty (libs.ref, revision 0.1.4, November 2025) at the
-slow, typical and fast corners. The hand-off Liberty models, their notes,
-the SPEF and the timing reports come from the same Liberty files and from
-sign-off's extraction, and the timing reports agree with sign-off's worst
-slack within 5 ps in every mode and corner. Release 1.1 (``26341cc``) has
-the same pins, pads, outline and grid, without spares and with the 1.1
-register behaviour. Release 1.0 (``8724f0e``) was signed off on revision
-0.1.3, the flow platform's copy.
+Unless another run is named, the layout figures come from release 1.3,
+the layout that ``make signoff`` built on a clean clone of main (run record
+Release 1.3). Its timing is signed off on the kit's own standard-cell
+Liberty (libs.ref, revision 0.1.4, November 2025) at the slow, typical and
+fast corners. The hand-off Liberty models, their notes, the SPEF and the
+timing reports come from the same Liberty files and from sign-off's
+extraction. Releases 1.2 (``211aa89``) and 1.1 (``26341cc``) stand on the
+larger die of 3,055 um; release 1.0 (``8724f0e``) was signed off on
+revision 0.1.3, the flow platform's copy.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes two register behaviours (Himlung-HCS interface, section
-Release 1.2): each link's ``truncated`` counter stops at 0xFFFF instead of
-wrapping, and ``ID`` reads 0x48435302. Software can tell the releases
-apart by ``ID`` alone. The pins, pad map, outline, supplies, grid and
-budgets below are those of 1.1.
+Release 1.3 has the behaviour of release 1.2 (``ID`` reads 0x48435302, and
+each link's ``truncated`` counter stops at 0xFFFF), now in the RTL, and a
+new base: clock gates on the register banks that load on an enable, shared
+tie cells, and an outline re-derived at 53% utilization, so the die shrinks
+from 3,055 to 2,994 um square. The pads keep their order and sides, at a
+pitch of 117.70 um in place of 120.75 um, and the core ring, the grid and
+the monitor keep-out follow the smaller core. Nothing seen at the pins or in
+the registers changes. A board laid out for 1.2 needs the new pad pitch and
+die size.
 
-The change is made on the finished base layout through spare cells and
-metal alone. Against the base, no cell is added, removed, moved or
-resized, and the clock tree, TopMetal1 and TopMetal2 are unchanged. Metal1
-to Metal5 and the vias between them carry new wiring, so a mask set of the
-base needs new masks for those layers only (run record Release 1.2 ECO).
-The base holds 72 clusters of 16 spare cells across the core, every
-register within 200 um of one; the change used 79 spares in 10 clusters
-and leaves 1,073 for later changes (Himlung-HCS plan, section Spare cells).
+The base holds clusters of 16 spare cells across the core, every register
+within 200 um of one (Himlung-HCS plan, section Spare cells).
 
 Die, core and seal ring
 -----------------------
@@ -51,7 +47,7 @@ south-west corner.
      - Extent
      - Source
    * - Die
-     - (0, 0) to (3055, 3055)
+     - (0, 0) to (2994, 2994)
      - ``DIEAREA`` of the DEF, ``flow/settings.tcl``
    * - Seal ring, metal stack
      - 32.2 to 36.4 from each die edge
@@ -73,10 +69,10 @@ south-west corner.
      - 347.88 to 357.88 from the die edge
      - as above
    * - Core
-     - (362.88, 362.88) to (2691.36, 2691.36), 2,328.48 square
+     - (362.88, 362.88) to (2630.88, 2630.88), 2,268.00 square
      - ``flow/settings.tcl``, DEF rows
    * - Monitor keep-out
-     - (362.88, 2391.36) to (662.88, 2691.36)
+     - (362.88, 2330.88) to (662.88, 2630.88)
      - ``BLOCKAGES`` of the DEF
 
 The kit's seal ring cell spans the whole die, and its edge box is the die
@@ -99,7 +95,7 @@ Package and pad map
 
 The chip is planned for an 80-lead QFN with 20 leads a side (Himlung-HCS
 plan, first section), one for each pad site. The pads stand at a pitch of
-120.75 um, 20 sites on each side between the corner cells. Two sites at the
+117.70 um, 20 sites on each side between the corner cells. Two sites at the
 west end of the north side are reserved for the monitor and hold no pad.
 The bonding diagram is not part of this project.
 
@@ -111,8 +107,8 @@ pad-map`` and checked there against the plan's pad table.
 Monitor keep-out
 ----------------
 
-The north-west 300 x 300 um of the core, (362.88, 2391.36) to (662.88,
-2691.36), is kept free for a temperature and dose monitor that another
+The north-west 300 x 300 um of the core, (362.88, 2330.88) to (662.88,
+2630.88), is kept free for a temperature and dose monitor that another
 group merges at tape-out. The flow keeps it empty as follows.
 
 * The floorplan (``flow/floorplan.tcl``) puts a hard placement blockage on
