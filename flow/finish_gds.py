@@ -214,6 +214,12 @@ def two_passes(free, large, small, spacing):
     return first + second
 
 
+def three_passes(free, large, small, least, spacing):
+    """As two passes, then squares of the least width, on a grid of their own, in what is left."""
+    laid = two_passes(free, large, small, spacing)
+    return laid + squares(free - laid.sized(um(spacing)), *least)
+
+
 def tiles():
     step = um(fill_tile)
     for x in range(die.left, die.right, step):
@@ -222,11 +228,13 @@ def tiles():
 
 
 if with_fill:
-    # Metal squares of 3 um and then 1.2 um, at least 0.6 um apart, keep 0.45 um to drawn metal.
-    # Metal1 to Metal4 stay off the SRAMs, whose own wiring fills those layers.
+    # Metal squares of 3 um, 1.2 um and then the least width of 1 um, at least 0.42 um apart, keep
+    # 0.45 um to drawn metal. Metal1 to Metal4 stay off the SRAMs, whose own wiring fills those
+    # layers. With 3 and 1.2 um squares 0.6 um apart, an 800 um window of the 1.3 core between
+    # Metal2 routes reached only 22% of Metal2 against the kit's 25%.
     for number in (METAL1, METAL2, METAL3, METAL4, METAL5):
         allowed = inside - sram_outlines.sized(um(1.0)) if number != METAL5 else inside
-        laid = two_passes(free_area(allowed, number, 0.45, 1.2), (3.0, 4.0), (1.2, 1.8), 0.6)
+        laid = three_passes(free_area(allowed, number, 0.45, 1.0), (3.0, 3.45), (1.2, 1.62), (1.0, 1.42), 0.42)
         top.shapes(layer(number, FILL)).insert(laid)
         note(f"layer {number}: {laid.count()} fill squares")
     # TopMetal squares of 8 um and then 5 um, at least 3 um apart, keep 3.5 um to drawn metal.
