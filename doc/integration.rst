@@ -126,7 +126,8 @@ A query of the GDS of an earlier layout (the clean rebuild of commit
 ``2797e7e``) found no shape on Activ, GatPoly or any metal from Metal1 to
 TopMetal2, drawn or fill, inside the keep-out. On release 1.2 the floorplan
 check (``make floorplan-check``) found no cell, row, signal wire or supply
-shape inside it; its GDS was not queried again.
+shape inside it, and so it did on release 1.3; their GDS was not queried
+again.
 
 The two reserved sites are sites 1 and 2 of the north side, from the
 north-west corner cell (x 320 to 561.5). They hold five
@@ -210,7 +211,7 @@ The pads join their neighbours' supply rails by abutment. The core grid
 * Over each SRAM, Metal5 straps 2 um wide at a pitch of 24 um join its
   vertical Metal4 supply stripes to the TopMetal1 straps.
 
-The whole sign-off run of the release 1.2 ECO measured the static drop at
+The whole sign-off run of release 1.3 measured the static drop at
 the power of the bench's workload run, fed at supply pins on the bars of
 the supply pads:
 
@@ -221,18 +222,19 @@ the supply pads:
      - Worst static drop
      - Limit
    * - VDD
-     - 0.379% (4.55 mV)
+     - 0.193% (2.31 mV)
      - 2.5%
    * - VSS
-     - 0.252% (3.03 mV)
+     - 0.120% (1.43 mV)
      - 2.5%
 
-The power on that run was 64.04 mW, on the run ``test=workload,seed=1``
-in mode func at the corner ``typ_1p20V_25C`` (run record Release 1.2).
-Release 1.1 read 0.394% and 0.257% at 65.0 mW, and release 1.0 0.537% and
-0.365% at 63.78 mW, on TopMetal1 pairs at twice the pitch (run record
-Static IR drop). The project's own vectorless estimate, at 144 mW, reads
-1.28% and 1.12% on the 1.2 ECO layout.
+The power on that run was 36.80 mW, on the run ``test=workload,seed=1``
+in mode func at the corner ``typ_1p20V_25C`` (run record Release 1.3).
+Release 1.2 read 0.379% and 0.252% at 64.04 mW, release 1.1 0.394% and
+0.257% at 65.0 mW, and release 1.0 0.537% and 0.365% at 63.78 mW, on
+TopMetal1 pairs at twice the pitch (run record Static IR drop). The
+project's own vectorless estimate reads 1.06% and 0.78% on the 1.3
+layout.
 
 Clocks and resets
 -----------------
@@ -360,15 +362,19 @@ The tester's budgets for scan shift are given in the test note
 What was run and what was not
 -----------------------------
 
-``make signoff`` on a clean clone of ``211aa89`` gave SIGNOFF PASS with
-every check of the function, logic, timing, layout and decks on both the
-base and the ECO, and every one of the project's own checks passed on both
-layouts (run record Release 1.2). These parts were left out or are
+``make signoff`` on release 1.3 gave SIGNOFF PASS with every check of the
+function, logic, timing, layout and decks, and every one of the project's
+own checks passed but the core clock's skew budget, 0.416 ns against
+0.40 ns (run record Release 1.3). These parts were left out or are
 limited.
 
-* The kit's extra DRC rules were not run. The sign-off configuration sets
-  ``[decks] extra_rules = false``, as a release does above 10,000 cells,
-  because those rules run on one core for well over an hour on this die.
+* The kit's extra DRC rules are left out of the sign-off configuration
+  (``[decks] extra_rules = false``), as a release does above 10,000 cells,
+  because they run on one core for well over an hour on this die. They
+  were run once on the 1.3 GDS by ``make extra-drc``, which is no release
+  run: the main deck, density and four of the six extra-rule parts found no
+  marker, and the device-layer part and one latch-up part had not finished
+  after 2 h 41 min (run record Release 1.3).
 * LVS compares the SRAMs, pads and filler cells as black boxes, at their
   pins. Their insides are the kit's and are not checked here.
 * Fill is not in the extracted timing. ``flow/finish.tcl`` places the

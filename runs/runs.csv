@@ -44,3 +44,6 @@ signoff,signoff_make_signoff_211aa89_release_1_2_base,0.164,0,0.090,0,0,1341424
 signoff,signoff_make_signoff_211aa89_release_1_2_eco,0.162,0,0.090,0,0,1341424
 signoff,release_1_2_base_211aa89,0.164,0,0.090,0,0,1341424
 signoff,release_1_2_eco_211aa89,0.162,0,0.090,0,0,1341424
+signoff,trial_8f0fd54_first_1_3_layout,0.492,0,0.060,0,1,1219500
+signoff,signoff_make_signoff_f94ee62_release_1_3,0.298,0,0.086,0,0,1244695
+signoff,release_1_3_f94ee62,0.298,0,0.086,0,0,1244695
