@@ -917,3 +917,135 @@ fails above 0.40 ns. Sign-off's own ``clock_skew_ns`` of the 1.2 base,
 0.699 ns, is the spread of ``scan_clk`` in shift mode, where the link and
 SPI registers join the core tree through their clock muxes, and is not
 this figure.
+
+Scan capture
+------------
+
+Up to release 1.3 scan only shifts. Release 1.4 adds a capture cycle that
+is timed, a stuck-at pattern set with expected responses, and a fault grade
+on the routed netlist. The function stays that of 1.3.
+
+Test enables
+~~~~~~~~~~~~
+
+Every clock gate (``clock_gate``, an ``sg13g2_slgcp_1``) takes ``scan_en``
+on its test enable in place of ``test_mode``. That is all 536 gates, the
+291 of the clusterer from 1.0 and the 245 that 1.3 added, wired through the
+units as a ``scan_en`` input beside ``test_mode``.
+
+* In shift ``scan_en`` is high, so every gate is open and every gated flop
+  shifts, as before.
+* In capture ``scan_en`` is low and each gate follows its functional
+  enable, so the enables are observed. Until 1.3 a fault that held an
+  enable low passed every scan test (design review DR13-4).
+* In functional use ``test_mode`` and ``scan_en`` are both low, as before,
+  so the gates see the same enables in every cycle.
+
+The gates' enable paths are timed in ``func`` and ``bist`` as now, and in
+capture at the 40 ns scan period. In shift the test enable holds the gates
+open, so their enables are not timed there.
+
+``scan_en`` now drives 12,205 scan enables and 536 gate test enables. The
+flow buffers it like any other net. The tester drops it 10 ns after the
+last shift edge, and it must settle at every scan enable and test enable
+before the capture edge, 30 ns later. A gate's latch is transparent while
+the clock is low, so ``scan_en`` falling there changes the gate's output
+only while the clock is low, with no glitch. Sign-off's capture mode holds
+``scan_en`` low by case analysis and so does not time this edge. An own
+report times it instead, from the pin with the tester's input delay to
+every scan enable and test enable at the slow corner with the finished
+layout's parasitics.
+
+Capture clocking
+~~~~~~~~~~~~~~~~
+
+In test mode every register is clocked from ``clk_core`` through the core
+tree or through the link and SPI clock muxes, as in shift. A capture is one
+rising edge of ``clk_core`` with the scan period of 40 ns. The patterns are
+for stuck-at faults only.
+
+At-speed (transition) patterns are not offered in 1.4. They would need two
+capture edges 8.316 ns apart from the tester or from an on-chip clock
+controller, the paths between the link, SPI and core domains met at the
+core period where ``func`` only bounds them, the capture registers of those
+crossings masked where they are not met, and a transition fault grade.
+
+The capture mode of sign-off (``capture``) holds ``test_mode`` high and
+``scan_en`` low, clocks every register with ``scan_clk`` at 40 ns on
+``clk_core``, and gives the tester the board's budgets (inputs 2.0 to
+13.0 ns after the edge, outputs strobed with 3.0 ns of setup and 1.5 ns of
+hold). The paths that are crossings in functional use (Gray pointers,
+toggles, the FIFO words and the SPI holding registers) then run between
+registers of one clock on different trees. They are timed for setup and
+hold like any other path, and the flow repairs hold in this mode as in the
+others. The locked clock rows bind ``scan_clk`` in shift only, so the
+configuration adds the capture mode's clock and port rows.
+
+X sources
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - In capture
+     - Handling
+   * - SRAM read data
+     - every memory enable is held low in test mode, so ``B_DOUT`` keeps an
+       unknown word
+     - unknown in the patterns; registers that capture it are masked
+   * - Lockup latches
+     - transparent while the clock is low, they pass only scan data, which
+       no flop takes with ``scan_en`` low
+     - none needed
+   * - Forwarded-clock divider
+     - a scan flop like any other, reset by ``rst_n`` through the bypass
+     - loaded and observed
+   * - ``spi_cs_n``
+     - resets the SPI bit counter and shift register directly
+     - held low through load, capture and unload; reset patterns pulse it
+   * - ``rst_n``
+     - reaches every register through the bypass muxes
+     - held high; reset patterns pulse it with the clock stopped
+   * - ``clk_link``, ``spi_sclk``
+     - not selected by the clock muxes
+     - held low
+   * - Data inputs
+     - reach the link and SPI registers
+     - set by each pattern
+   * - Outputs
+     - functional drivers, chain outputs on ``out_data[7:0]``
+     - strobed before the capture edge
+   * - Spare flops (68, not on a chain)
+     - unknown, drive nothing
+     - none needed
+
+Patterns and grade
+~~~~~~~~~~~~~~~~~~
+
+Patterns are generated and graded on the routed netlist by an own
+three-valued fault simulator: random loads and inputs, weighted loads where
+random ones fall short, reset patterns, and the chain test. Each capture
+pattern is applied as load, one capture and unload. Faults are stuck-at-0
+and stuck-at-1 on every signal pin of every cell of the routed netlist. At
+least 5,000 of them are drawn with a fixed seed, and the grade gives fault
+coverage (detected over all drawn) and test coverage (detected over all
+drawn less those proved untestable), each with its 95% interval. Each class
+counted as untestable is named, counted and argued by a structural check
+on each fault.
+
+The target is a fault coverage of at least 90%, set here before the first
+grade and not moved.
+
+A few patterns are run serially through the eight chains of the routed
+netlist in the simulator, and the same patterns are checked against the
+RTL loaded with the same register state, so that the patterns also compare
+the netlist with the RTL.
+
+Review
+~~~~~~
+
+This section goes to one reviewer who has not seen the design before, with
+the requirements and the specification, to look for faults in capture
+clocking, the crossings that test mode makes synchronous, resets, X sources
+and the gates' enables. Findings are rows DR14-n in the design review.
