@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-.PHONY: handoff timing-reports timing-excerpt pad-map
+.PHONY: handoff handoff-antenna timing-reports timing-excerpt pad-map
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
@@ -29,7 +29,8 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/$(TOP).gds $(HANDOFF_DIR)/lef/$(TOP).lef \
 handoff: $(HANDOFF_DIR)/views.txt
 
 $(HANDOFF_DIR)/views.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(SDC_FILES) scripts/handoff_views.tcl \
-    scripts/handoff_bond_pads.py scripts/handoff_timing_model.tcl scripts/handoff_notes.tcl scripts/timing_corner.tcl
+    scripts/handoff_bond_pads.py scripts/handoff_antenna.tcl scripts/handoff_antenna_check.tcl \
+    scripts/handoff_timing_model.tcl scripts/handoff_notes.tcl scripts/timing_corner.tcl
 	rm -rf $(addprefix $(HANDOFF_DIR)/,gds lef netlist liberty spef sdc) $@
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds spef logs)
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/gds/$(TOP).gds
@@ -38,6 +39,7 @@ $(HANDOFF_DIR)/views.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(SDC_
 	  BOND_PADS='$(HANDOFF_DIR)/bond_pads.txt' \
 	  $(call route,scripts/handoff_views.tcl,$(HANDOFF_DIR)/logs/views.log) \
 	  || { tail -n 20 $(HANDOFF_DIR)/logs/views.log; exit 1; }
+	tclsh scripts/handoff_antenna_check.tcl $(HANDOFF_DIR)/lef/$(TOP).lef
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  DATABASE='$(LAYOUT_DIR)/final.odb' HANDOFF_DIR='$(HANDOFF_DIR)' CORNER=$(corner) \
 	  LIBERTY='$(HANDOFF_LIBERTY_$(corner))' SPEF='$(HANDOFF_SPEF_$(corner))' \
@@ -84,3 +86,8 @@ pad-map: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds doc/plan.rst scripts/pa
 	  status=$$?; sed -n '/^pad map:/,$$p' $(HANDOFF_DIR)/logs/pad_map.log | grep -v '^\[' ; \
 	  grep -h '^Error' $(HANDOFF_DIR)/logs/pad_map.log; \
 	  grep -q '^pad map: .* written' $(HANDOFF_DIR)/logs/pad_map.log || status=2; exit $$status
+
+# ANTENNA AREAS
+# Checks the abstract that the views wrote, or another one given as HANDOFF_DIR.
+handoff-antenna:
+	tclsh scripts/handoff_antenna_check.tcl $(HANDOFF_DIR)/lef/$(TOP).lef

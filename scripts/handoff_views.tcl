@@ -136,6 +136,7 @@ file mkdir $handoff_dir/lef
 set lef_file $handoff_dir/lef/${design_top}.lef
 write_abstract_lef $lef_file
 check_written $lef_file
+source scripts/handoff_antenna.tcl
 
 # Every pad must stand in the abstract as one port of its pin, on its bond pad.
 set lef [open $lef_file]
