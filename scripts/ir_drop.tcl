@@ -4,8 +4,10 @@ source flow/settings.tcl
 # CHECK_DEF names the finished layout. The drop is taken at the typical corner, with every data
 # input toggling in a tenth of the core cycles and the supply entering at the pad bars of its own
 # supply pads alone, so it is an estimate until the workload's activity is used. IR_LIMIT_PCT may
-# tighten the specification's 2.5%.
+# tighten the specification's 2.5%. IR_POWER_SCRIPT names a script that takes the place of the
+# constraints, wire estimates and activity below, sourced once the layout is read.
 set limit_pct [setting IR_LIMIT_PCT 2.5]
+set power_script [setting IR_POWER_SCRIPT ""]
 set supply_volts 1.2
 set activity 0.1
 set typical_libs [list \
@@ -25,15 +27,21 @@ if {[catch {
     read_liberty $liberty
   }
   read_def $::env(CHECK_DEF)
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set_power_activity -input -activity $activity
-  # The pads drive the board's load from IOVDD, so their own current is left out of the core's.
-  set_load 0 [all_outputs]
+  if {$power_script eq ""} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    set_power_activity -input -activity $activity
+    # The pads drive the board's load from IOVDD, so their own current is left out of the core's.
+    set_load 0 [all_outputs]
+  }
 } message]} {
   puts "ir drop: FAIL the layout could not be read: $message"
+  exit 2
+}
+if {$power_script ne "" && [catch {source $power_script} message]} {
+  puts "ir drop: FAIL $power_script did not run: $message"
   exit 2
 }
 set block [ord::get_db_block]
@@ -95,7 +103,11 @@ foreach net_name $check_nets {
 }
 
 # VERDICT
-puts "power at the typical corner, activity $activity:"
+if {$power_script eq ""} {
+  puts "power at the typical corner, activity $activity:"
+} else {
+  puts "power at the typical corner, activity from $power_script:"
+}
 report_power
 set verdict [expr {$failures > 0 ? "FAIL" : "PASS"}]
 puts "ir drop: $verdict [join $lines {, }], against $limit_pct%"
