@@ -3,7 +3,7 @@ module cluster_collect (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            soft_reset,
-  input  logic            test_mode,
+  input  logic            scan_en,
   input  logic [95:0]     thresholds,
 
   // EVENT QUEUE
@@ -213,7 +213,7 @@ module cluster_collect (
   clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (add_hit),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (sum_clock)
   );
 
@@ -263,7 +263,7 @@ module cluster_collect (
   clock_gate u_word_gate (
     .clk         (clk),
     .enable      (load_frame | load_single | load_cluster),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (word_clock)
   );
 

@@ -3,7 +3,7 @@ module cluster_front (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        soft_reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // SORTED STREAM
   input  logic        stream_valid,
@@ -93,7 +93,7 @@ module cluster_front (
   clock_gate u_input_gate (
     .clk         (clk),
     .enable      (stream_valid & stream_ready),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (input_clock)
   );
 
@@ -256,7 +256,7 @@ module cluster_front (
     clock_gate u_row_gate (
       .clk         (clk),
       .enable      (hit_take & slot_bit[slot]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (row_clock)
     );
 
@@ -343,7 +343,7 @@ module cluster_front (
     clock_gate u_label_gate (
       .clk         (clk),
       .enable      (hit_valid & hit_relabel[slot]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (label_clock)
     );
 

@@ -3,7 +3,7 @@ module cluster_tree (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        soft_reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [95:0] thresholds,
 
   // SORTED STREAM
@@ -60,7 +60,7 @@ module cluster_tree (
     .clk            (clk),
     .rst_n          (rst_n),
     .soft_reset     (soft_reset),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .stream_valid   (stream_valid),
     .stream_ready   (stream_ready),
     .stream_kind    (stream_kind),
@@ -96,7 +96,7 @@ module cluster_tree (
     .WIDTH (26),
     .DEPTH (QUEUE_DEPTH)
   ) u_event_queue (
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (soft_reset),
@@ -155,7 +155,7 @@ module cluster_tree (
       .clk            (clk),
       .rst_n          (rst_n),
       .soft_reset     (soft_reset),
-      .test_mode      (test_mode),
+      .scan_en        (scan_en),
       .hit_valid      (hit_valid & (hit_region == 3'(region))),
       .hit_row        (hit_row),
       .hit_column     (hit_column),
@@ -270,7 +270,7 @@ module cluster_tree (
     .clk             (clk),
     .rst_n           (rst_n),
     .soft_reset      (soft_reset),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .thresholds      (thresholds),
     .queue_valid     (queue_valid),
     .queue_data      (queue_read_data),

@@ -1,6 +1,6 @@
 // Register file, event counters and command handling behind the SPI slave.
 module csr (
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         clk,
   input  logic         rst_n,
 
@@ -141,7 +141,7 @@ module csr (
   clock_gate u_ctrl_gate (
     .clk         (clk),
     .enable      (write_ctrl | reset_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (ctrl_clock)
   );
 
@@ -169,7 +169,7 @@ module csr (
   clock_gate u_hit_limit_gate (
     .clk         (clk),
     .enable      (write_hit_limit | reset_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (hit_limit_clock)
   );
 
@@ -184,7 +184,7 @@ module csr (
   clock_gate u_tot_min_gate (
     .clk         (clk),
     .enable      (write_tot_min | reset_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (tot_min_clock)
   );
 
@@ -199,7 +199,7 @@ module csr (
   clock_gate u_bx_offset_gate (
     .clk         (clk),
     .enable      (write_bx_offset | reset_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (bx_offset_clock)
   );
 
@@ -214,7 +214,7 @@ module csr (
   clock_gate u_bist_invert_gate (
     .clk         (clk),
     .enable      (write_bist_invert | reset_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (bist_invert_clock)
   );
 
@@ -235,7 +235,7 @@ module csr (
     clock_gate u_tot_class_gate (
       .clk         (clk),
       .enable      (write_tot_class[index] | reset_active),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (tot_class_clock)
     );
 
@@ -382,7 +382,7 @@ module csr (
       clock_gate u_count_gate (
         .clk         (clk),
         .enable      (count_clear | count_step | reset_active),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (count_clock)
       );
 
@@ -402,7 +402,7 @@ module csr (
   clock_gate u_frame_count_gate (
     .clk         (clk),
     .enable      (write_frames | frame_event | reset_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (frame_count_clock)
   );
 
@@ -417,7 +417,7 @@ module csr (
   clock_gate u_cluster_count_gate (
     .clk         (clk),
     .enable      (write_clusters | cluster_event | reset_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (cluster_count_clock)
   );
 
@@ -469,7 +469,7 @@ module csr (
   clock_gate u_answer_gate (
     .clk         (clk),
     .enable      (read_access | reset_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (answer_clock)
   );
 

@@ -3,6 +3,7 @@ module frame_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // WRITE FROM THE ROUTER
   input  logic        write_enable,
@@ -52,14 +53,14 @@ module frame_bank (
   clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_clock)
   );
 
   clock_gate u_address_gate (
     .clk         (clk),
     .enable      (read_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (address_clock)
   );
 
@@ -68,7 +69,7 @@ module frame_bank (
   clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (read_taken),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clock)
   );
 

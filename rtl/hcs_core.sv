@@ -121,7 +121,7 @@ module hcs_core #(
     );
 
     link_fifo u_link_fifo (
-      .test_mode       (test_mode),
+      .scan_en         (scan_en),
       .write_clk       (clk_link_muxed),
       .write_rst_n     (rst_link_n),
       .write_valid     (rx_valid[link]),
@@ -175,7 +175,7 @@ module hcs_core #(
   logic [LINKS-1:0] low_tot_pulse;
 
   hit_router u_hit_router (
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .soft_reset         (core_reset),
@@ -221,7 +221,7 @@ module hcs_core #(
   mbist u_mbist (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .start       (bist_start),
     .invert      (bist_invert),
     .read_data   (macro_read_data),
@@ -247,6 +247,7 @@ module hcs_core #(
       .clk           (clk_core),
       .rst_n         (rst_core_n),
       .test_mode     (test_mode),
+      .scan_en       (scan_en),
       .write_enable  (bank_write_enable[bank]),
       .write_address (bank_write_address),
       .write_data    (bank_write_data),
@@ -281,7 +282,7 @@ module hcs_core #(
   run_former #(
     .SORT_WIDTH (SORT_WIDTH)
   ) u_run_former (
-    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .clk                 (clk_core),
     .rst_n               (rst_core_n),
     .soft_reset          (core_reset),
@@ -325,7 +326,7 @@ module hcs_core #(
   merge_engine #(
     .SORT_WIDTH (SORT_WIDTH)
   ) u_merge_engine (
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
     .soft_reset           (core_reset),
@@ -357,6 +358,7 @@ module hcs_core #(
     sort_buffer u_sort_buffer (
       .clk           (clk_core),
       .test_mode     (test_mode),
+      .scan_en       (scan_en),
       .write_enable  (sort_write_enable[buffer]),
       .write_address (sort_write_address[buffer]),
       .write_data    (sort_write_data[buffer]),
@@ -390,7 +392,7 @@ module hcs_core #(
     .WIDTH (34),
     .DEPTH (16)
   ) u_sorted_fifo (
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .clear       (core_reset),
@@ -408,7 +410,7 @@ module hcs_core #(
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .soft_reset    (core_reset),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .thresholds    (tot_class_thresholds),
     .stream_valid  (sorted_valid),
     .stream_ready  (sorted_ready),
@@ -425,7 +427,7 @@ module hcs_core #(
   logic cluster_sent_pulse;
 
   out_framer u_out_framer (
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .soft_reset         (core_reset),
@@ -463,7 +465,7 @@ module hcs_core #(
   );
 
   csr u_csr (
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
     .request_toggle       (spi_request_toggle),

@@ -1,6 +1,6 @@
 // Hit router with the acceptance rules, bank state, frame close order and bank reuse interlock.
 module hit_router (
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             clk,
   input  logic             rst_n,
   input  logic             soft_reset,
@@ -211,14 +211,14 @@ module hit_router (
   clock_gate u_write_gate (
     .clk         (clk),
     .enable      (served_write),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_clock)
   );
 
   clock_gate u_close_gate (
     .clk         (clk),
     .enable      (close_fire),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (close_clock)
   );
 
@@ -242,7 +242,7 @@ module hit_router (
   clock_gate u_next_gate (
     .clk         (clk),
     .enable      (starting | close_fire),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (next_clock)
   );
 
@@ -276,21 +276,21 @@ module hit_router (
     clock_gate u_open_gate (
       .clk         (clk),
       .enable      (starting | bank_close),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (open_clock)
     );
 
     clock_gate u_count_gate (
       .clk         (clk),
       .enable      (starting | bank_close | bank_write),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (count_clock)
     );
 
     clock_gate u_truncated_gate (
       .clk         (clk),
       .enable      (starting | bank_close | bank_truncate),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (truncated_clock)
     );
 

@@ -1,6 +1,6 @@
 // Eight-hit asynchronous link FIFO with a two-sided flush handshake.
 module link_fifo (
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        write_clk,
   input  logic        write_rst_n,
   input  logic        write_valid,
@@ -80,7 +80,7 @@ module link_fifo (
     clock_gate u_entry_gate (
       .clk         (write_clk),
       .enable      (write_accept & (write_pointer[2:0] == 3'(index))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 

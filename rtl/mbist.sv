@@ -2,7 +2,7 @@
 module mbist (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_mode,
+  input  logic              scan_en,
   input  logic              start,
   input  logic [9:0]        invert,
   input  logic [9:0][31:0]  read_data,
@@ -37,7 +37,7 @@ module mbist (
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (start | busy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (bist_clk)
   );
 

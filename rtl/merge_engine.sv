@@ -2,7 +2,7 @@
 module merge_engine #(
   parameter int SORT_WIDTH = 8
 ) (
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             clk,
   input  logic             rst_n,
   input  logic             soft_reset,
@@ -92,7 +92,7 @@ module merge_engine #(
     clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (queue_push & (queue_write_slot == 1'(slot))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
@@ -268,7 +268,7 @@ module merge_engine #(
     clock_gate u_pointer_gate (
       .clk         (clk),
       .enable      (frame_start | pair_reload | issue[r]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (pointer_clock)
     );
 
@@ -296,7 +296,7 @@ module merge_engine #(
         clock_gate u_word_gate (
           .clk         (clk),
           .enable      (word_load | consume[r]),
-          .test_enable (test_mode),
+          .test_enable (scan_en),
           .gated_clk   (word_clock)
         );
 
@@ -307,7 +307,7 @@ module merge_engine #(
         clock_gate u_word_gate (
           .clk         (clk),
           .enable      (word_load),
-          .test_enable (test_mode),
+          .test_enable (scan_en),
           .gated_clk   (word_clock)
         );
 
@@ -340,7 +340,7 @@ module merge_engine #(
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (issue[0] | issue[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
 
@@ -385,7 +385,7 @@ module merge_engine #(
   clock_gate u_merge_gate (
     .clk         (clk),
     .enable      (step & ~final_pass),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (merge_clock)
   );
 
@@ -463,28 +463,28 @@ module merge_engine #(
   clock_gate u_frame_gate (
     .clk         (clk),
     .enable      (frame_start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (frame_clock)
   );
 
   clock_gate u_pass_gate (
     .clk         (clk),
     .enable      (frame_start | pair_reload),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (pass_clock)
   );
 
   clock_gate u_position_gate (
     .clk         (clk),
     .enable      (frame_start | step),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (position_clock)
   );
 
   clock_gate u_release_gate (
     .clk         (clk),
     .enable      (end_send),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (release_clock)
   );
 
@@ -545,7 +545,7 @@ module merge_engine #(
   clock_gate u_stream_gate (
     .clk         (clk),
     .enable      ((begin_pending & stream_free) | (step & final_pass) | end_send),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (stream_clock)
   );
 

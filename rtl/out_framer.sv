@@ -1,6 +1,6 @@
 // Frames each frame's clusters with a header and a trailer and sends every word as three beats.
 module out_framer (
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        soft_reset,
@@ -53,7 +53,7 @@ module out_framer (
   clock_gate u_count_gate (
     .clk         (clk),
     .enable      (soft_reset | word_take),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (count_clock)
   );
 
@@ -74,7 +74,7 @@ module out_framer (
     .WIDTH (36),
     .DEPTH (32)
   ) u_word_fifo (
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (soft_reset),
@@ -125,7 +125,7 @@ module out_framer (
   clock_gate u_shift_gate (
     .clk         (clk),
     .enable      (shift_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (shift_clock)
   );
 

@@ -5,7 +5,7 @@ module region_unit #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        soft_reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // HITS FROM THE FRONT END
   input  logic        hit_valid,
@@ -160,14 +160,14 @@ module region_unit #(
     clock_gate u_data_gate (
       .clk         (clk),
       .enable      (slot_write[slot]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (data_clock)
     );
 
     clock_gate u_label_gate (
       .clk         (clk),
       .enable      (label_write[slot]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (label_clock)
     );
 

@@ -2,7 +2,7 @@
 module run_former #(
   parameter int SORT_WIDTH = 8
 ) (
-  input  logic            test_mode,
+  input  logic            scan_en,
   input  logic            clk,
   input  logic            rst_n,
   input  logic            soft_reset,
@@ -107,14 +107,14 @@ module run_former #(
   clock_gate u_space_gate (
     .clk         (clk),
     .enable      (~rst_n | soft_reset | reserve | store_release),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (space_clock)
   );
 
   clock_gate u_alloc_gate (
     .clk         (clk),
     .enable      (~rst_n | soft_reset | reserve),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (alloc_clock)
   );
 
@@ -145,14 +145,14 @@ module run_former #(
   clock_gate u_descriptor_gate (
     .clk         (clk),
     .enable      (close_valid & close_ready),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (descriptor_clock)
   );
 
   clock_gate u_base_gate (
     .clk         (clk),
     .enable      (reserve),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (base_clock)
   );
 
@@ -205,21 +205,21 @@ module run_former #(
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (reserve | store_stall | issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
 
   clock_gate u_commit_gate (
     .clk         (clk),
     .enable      (reserve | accept),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (commit_clock)
   );
 
   clock_gate u_address_gate (
     .clk         (clk),
     .enable      (issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (address_clock)
   );
 
@@ -228,7 +228,7 @@ module run_former #(
   clock_gate u_word_gate (
     .clk         (clk),
     .enable      (flight_valid[2]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (word_clock)
   );
 
@@ -296,7 +296,7 @@ module run_former #(
     clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (gather_write & (gather_slot == INDEX_BITS'(slot))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
 
@@ -363,14 +363,14 @@ module run_former #(
   clock_gate u_pointer_gate (
     .clk         (clk),
     .enable      (~rst_n | soft_reset | store_write),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (pointer_clock)
   );
 
   clock_gate u_store_gate (
     .clk         (clk),
     .enable      (store_write),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (store_clock)
   );
 

@@ -2,6 +2,7 @@
 module sort_buffer (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // WRITE
   input  logic        write_enable,
@@ -38,7 +39,7 @@ module sort_buffer (
   clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (read_taken),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clock)
   );
 

@@ -3,7 +3,7 @@ module sync_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
-  input  logic                     test_mode,
+  input  logic                     scan_en,
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     clear,
@@ -61,7 +61,7 @@ module sync_fifo #(
     clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (write_take & (write_pointer[POINTER-1:0] == POINTER'(entry))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
