@@ -1,14 +1,16 @@
 # MODE
 # Each mode file sets timing_mode and reads this file.
-if {![info exists timing_mode] || $timing_mode ni {func shift bist}} {
-  error "read constraints/func.sdc, shift.sdc or bist.sdc, which set timing_mode"
+if {![info exists timing_mode] || $timing_mode ni {func shift bist capture}} {
+  error "read constraints/func.sdc, shift.sdc, bist.sdc or capture.sdc, which set timing_mode"
 }
+set test_clocking [expr {$timing_mode in {shift capture}}]
 
 set constraints [file dirname [info script]]
 set core_period 8.316
 
 # CLOCKS
-if {$timing_mode eq "shift"} {
+# Shift and capture run every register on the tester's clock at clk_core.
+if {$test_clocking} {
   create_clock -name scan_clk -period 40.0 [get_ports clk_core]
   set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
 } else {
@@ -30,10 +32,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROL
-# Scan shift runs with test_mode and scan_en high, every other mode with both low.
+# Scan shift runs with test_mode and scan_en high, capture with test_mode high and scan_en low, and
+# the functional modes with both low. scan_en falls between the last shift edge and the capture
+# edge, which the case analysis leaves untimed; the scan enable report times that edge.
 if {$timing_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$timing_mode eq "capture"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -42,7 +49,7 @@ if {$timing_mode eq "shift"} {
 # The timer passes a clock through the unselected input of a clock mux even with its select held,
 # so cut the input that test_mode does not select.
 set clock_muxes [get_cells {u_core.u_clk_rst.u_link_clock_mux.u_mux u_core.u_clk_rst.u_spi_clock_mux.u_mux}]
-if {$timing_mode eq "shift"} {
+if {$test_clocking} {
   set_disable_timing -from A0 -to X $clock_muxes
 } else {
   set_disable_timing -from A1 -to X $clock_muxes
@@ -85,7 +92,7 @@ set_load 10.0 [all_outputs]
 
 # INTERFACES
 source [file join $constraints reset.sdc]
-if {$timing_mode eq "shift"} {
+if {$test_clocking} {
   source [file join $constraints scan.sdc]
 } else {
   source [file join $constraints link.sdc]

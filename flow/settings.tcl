@@ -9,7 +9,7 @@ proc setting {name default} {
 set design_top [setting DESIGN hcs_chip]
 set netlist_file [setting NETLIST build/synth/hcs_chip.v]
 set sdc_file [setting SDC_FILE constraints/func.sdc]
-set timing_modes {func shift bist}
+set timing_modes {func shift bist capture}
 set layout_dir [setting LAYOUT_DIR build/layout]
 set reports_dir [setting REPORTS_DIR $layout_dir/reports]
 set thread_count [expr {min([setting THREADS 8], 8)}]

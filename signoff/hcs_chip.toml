@@ -23,6 +23,10 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # CORNERS
 # Each corner takes the kit's own standard-cell Liberty (libs.ref, revision 0.1.4), the library the
 # layout is built and handed off on, in place of the flow platform's older copy, with the pads beside it.
@@ -51,6 +55,15 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# CAPTURE CLOCK
+# The locked clock rows bind scan_clk in shift. A capture pulse comes from the same tester clock on
+# clk_core, so capture is held to the same period and uncertainty.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # PORTS
 # The board drives every input through a sg13g2_buf_4 and loads every output with 10 pF.
 [[timing.port]]
@@ -59,10 +72,11 @@ modes = ["func", "bist"]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
-# The tester drives and strobes the scan pins with the board's link and output budgets.
+# The tester drives and strobes the scan pins with the board's link and output budgets, in shift and
+# in the capture cycle.
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [2.0, 13.0]
 output_ns = [-1.5, 3.0]
 driver = "sg13g2_buf_4"
@@ -89,15 +103,15 @@ reason = "Lockup latches where a scan chain passes from one clock tree to anothe
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_en"]
 stage = "layout"
-reason = "Scan flops and chains are added after synthesis. scan_en is read only by the stitched chains, and out_data[7:0] carry the chain outputs only with test_mode high."
+reason = "Scan flops and chains are added after synthesis. In the RTL scan_en drives only the clock gates' test enables, which it holds open in shift, and out_data[7:0] carry the chain outputs only with test_mode high."
 
 # CROSSINGS
 # A test mode puts every register on clk_core and bypasses the reset synchronizers.
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
+modes = ["shift", "capture"]
 from = ["rst_n"]
-reason = "In scan shift rst_n reaches every register through the bypass muxes and is held inactive by the tester."
+reason = "In scan shift and capture rst_n reaches every register through the bypass muxes and is held inactive by the tester, who pulses it only with the clock stopped."
 
 [[crossing]]
 scheme = "other"
