@@ -224,6 +224,18 @@ sram-slack: $(LAYOUT_DIR)/final.odb
 	  $(call route,scripts/sram_slack.tcl,$(LAYOUT_DIR)/logs/sram_slack.log); \
 	  status=$$?; grep -h '^sram_slack:' $(LAYOUT_DIR)/logs/sram_slack.log || status=2; exit $$status
 
+# SCAN ENABLE
+# scan_en falls between the last shift edge and the capture edge, and must reach every scan enable
+# and clock gate test enable within that scan period, at the slow corner with the finished layout's
+# extracted parasitics.
+.PHONY: scan-enable-timing
+
+scan-enable-timing: $(LAYOUT_DIR)/final.odb
+	DEF='$(LAYOUT_DIR)/final.def' SPEF='$(LAYOUT_DIR)/parasitics/final_slow.spef' LEF_FILES='$(LEF_FILES)' \
+	  LIBERTY_SLOW='$(LIBERTY_SLOW)' REPORT='$(LAYOUT_DIR)/reports/scan_enable_timing.txt' \
+	  $(call route,scripts/scan_enable_timing.tcl,$(LAYOUT_DIR)/logs/scan_enable_timing.log); \
+	  status=$$?; grep -h '^scan enable:' $(LAYOUT_DIR)/logs/scan_enable_timing.log || status=2; exit $$status
+
 # OWN TESTS
 # Checks that the sign-off command does not make: the placed floorplan against its targets, scan
 # shift through every chain, a four-state run of the RTL, and the memory BIST on a netlist.
