@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-.PHONY: handoff handoff-antenna timing-reports timing-excerpt pad-map
+.PHONY: handoff handoff-antenna timing-reports timing-excerpt pad-map liberty-top
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
@@ -91,3 +91,24 @@ pad-map: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds doc/plan.rst scripts/pa
 # Checks the abstract that the views wrote, or another one given as HANDOFF_DIR.
 handoff-antenna:
 	tclsh scripts/handoff_antenna_check.tcl $(HANDOFF_DIR)/lef/$(TOP).lef
+
+# LIBERTY MODEL IN A TEST TOP
+# Each corner's model is timed in the test top and the layout flat, each in a session of its own, and
+# every port's worst setup and hold slack compared.
+LIBERTY_TOP_DIR := $(HANDOFF_DIR)/liberty_top
+LIBERTY_TOP_FILES := tests/liberty_top/liberty_top.v tests/liberty_top/compare.tcl tests/liberty_top/explained.txt
+
+liberty-top: $(HANDOFF_DIR)/views.txt $(LIBERTY_TOP_FILES) scripts/liberty_top.tcl scripts/timing_corner.tcl $(SDC_FILES)
+	rm -rf $(LIBERTY_TOP_DIR)
+	mkdir -p $(LIBERTY_TOP_DIR)
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  SIDE=flat CORNER=$(corner) DATABASE='$(LAYOUT_DIR)/final.odb' LIBERTY='$(HANDOFF_LIBERTY_$(corner))' \
+	  SPEF='$(HANDOFF_SPEF_$(corner))' SLACKS='$(LIBERTY_TOP_DIR)/flat_$(corner).txt' \
+	  $(call route,scripts/liberty_top.tcl,$(LIBERTY_TOP_DIR)/flat_$(corner).log) \
+	  || { tail -n 20 $(LIBERTY_TOP_DIR)/flat_$(corner).log; exit 1; }; \
+	  SIDE=model CORNER=$(corner) LIBERTY='$(HANDOFF_LIBERTY_$(corner))' MODEL='$(HANDOFF_DIR)/liberty/$(TOP)_$(corner).lib' \
+	  TOP_VERILOG=tests/liberty_top/liberty_top.v SDC_COPY='$(LIBERTY_TOP_DIR)/sdc_$(corner)' \
+	  SLACKS='$(LIBERTY_TOP_DIR)/model_$(corner).txt' sta -no_splash -exit scripts/liberty_top.tcl \
+	  > $(LIBERTY_TOP_DIR)/model_$(corner).log 2>&1 || { tail -n 20 $(LIBERTY_TOP_DIR)/model_$(corner).log; exit 1; };)
+	tclsh tests/liberty_top/compare.tcl $(LIBERTY_TOP_DIR)/slack_table.txt tests/liberty_top/explained.txt \
+	  $(LAYOUT_COMMIT) $(LIBERTY_TOP_DIR) $(HANDOFF_CORNERS)
