@@ -80,6 +80,7 @@ proc restore_constraints {} {
   foreach mode $::timing_modes {
     read_sdc -mode $mode [file join $::constraints_dir $mode.sdc]
   }
+  set_mode [lindex $::timing_modes 0]
 }
 
 # The nets of one static port: its own, then on through its pad and every buffer or inverter.

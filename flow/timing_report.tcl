@@ -35,6 +35,8 @@ proc write_timing_reports {stage scenes with_hold} {
   puts $path_report "slack_ns depth buffers startpoint -> endpoint"
   set srams [get_cells -of_objects [get_pins -hierarchical */B_DOUT*]]
   foreach scene $scenes {
+    # Each mode has clocks of its own, and the timer lists those of the mode in force.
+    set_mode [regsub {_(slow|fast)$} $scene ""]
     foreach clock [all_clocks] {
       set clock_name [get_name $clock]
       set hold [expr {$with_hold ? [worst_slack_of $scene min -path_group $clock_name] : "-"}]
@@ -50,6 +52,7 @@ proc write_timing_reports {stage scenes with_hold} {
       puts $slack_report "$scene sram_$direction [worst_slack_of $scene max $option $srams] $hold"
     }
   }
+  set_mode [lindex $::timing_modes 0]
   close $slack_report
   close $path_report
   puts [exec cat $::reports_dir/${stage}_slack.txt]
