@@ -947,14 +947,16 @@ open, so their enables are not timed there.
 
 ``scan_en`` now drives 12,205 scan enables and 536 gate test enables. The
 flow buffers it like any other net. The tester drops it 10 ns after the
-last shift edge, and it must settle at every scan enable and test enable
-before the capture edge, 30 ns later. A gate's latch is transparent while
-the clock is low, so ``scan_en`` falling there changes the gate's output
-only while the clock is low, with no glitch. Sign-off's capture mode holds
-``scan_en`` low by case analysis and so does not time this edge. An own
-report times it instead, from the pin with the tester's input delay to
-every scan enable and test enable at the slow corner with the finished
-layout's parasitics.
+last shift edge, while ``clk_core`` is still high, and raises it again 10 ns
+after the capture edge. Each edge must settle at every scan enable and test
+enable before the next rising edge, 30 ns later. A gate's latch is closed
+while the clock is high and transparent while it is low, and the gate's
+output is low whenever its latch is transparent, so neither edge can
+glitch a gated clock. Sign-off's capture mode holds ``scan_en`` low by case
+analysis and so does not time these edges. An own report times both,
+rising and falling, from the pin with the tester's input delay to every
+scan enable and test enable at the slow corner with the finished layout's
+parasitics.
 
 Capture clocking
 ~~~~~~~~~~~~~~~~
@@ -1035,7 +1037,18 @@ counted as untestable is named, counted and argued by a structural check
 on each fault.
 
 The target is a fault coverage of at least 90%, set here before the first
-grade and not moved.
+grade and not moved. The point estimate is held against it, and the 95%
+interval is given beside it.
+
+The fault universe has classes that no pattern in test mode can reach,
+each about one or two percent of it: the reset pins tied high on the
+flops without a reset, tie cells stuck at their own value, the SRAM pins
+and the cells that drive only SRAM inputs, the spare cells and the antenna
+diodes. A count on the 1.3 netlist puts them at about 9% of all pin
+faults, so a fault coverage of 90% leaves about one point for everything
+else (design review DR14-1). The universe stays as defined, so that the
+figure is comparable with any tool's, and test coverage shows what the
+patterns reach of the rest.
 
 A few patterns are run serially through the eight chains of the routed
 netlist in the simulator, and the same patterns are checked against the
