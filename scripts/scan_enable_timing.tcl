@@ -25,8 +25,8 @@ if {[catch {
 
   # CAPTURE CYCLE
   # The capture mode holds scan_en low. Here it is released and driven by the tester like the other
-  # pins, from the last shift edge, so that its fall is timed to every scan enable and clock gate
-  # test enable against the capture edge one scan period later.
+  # pins, so that its fall after the last shift edge and its rise after the capture edge are timed to
+  # every scan enable and clock gate test enable against the next edge one scan period later.
   set ::clock_tree_built 1
   read_sdc constraints/capture.sdc
   unset_case_analysis [get_ports scan_en]
@@ -46,12 +46,20 @@ if {[catch {
     foreach pin $pins {
       incr checked
       set name [get_full_name $pin]
-      set setup [get_property $pin slack_max]
+      set rise [get_property $pin slack_max_rise]
+      set fall [get_property $pin slack_max_fall]
       set hold [get_property $pin slack_min]
-      if {$setup in {INF -INF} || $hold in {INF -INF}} {
+      if {$rise in {INF -INF} || $fall in {INF -INF} || $hold in {INF -INF}} {
         incr failures
-        lappend lines "FAIL $kind $name not timed"
+        lappend lines "FAIL $kind $name not timed on both edges"
         continue
+      }
+      set setup [expr {min($rise, $fall)}]
+      foreach edge {rise fall} {
+        set slack [set $edge]
+        if {![info exists worst_$edge] || $slack < [set worst_$edge]} {
+          set worst_$edge $slack
+        }
       }
       if {$worst_setup eq "" || $setup < $worst_setup} {
         set worst_setup $setup
@@ -74,8 +82,8 @@ if {[catch {
   } elseif {$failures > 0} {
     set verdict "FAIL $failures of $checked enable pins late or not timed"
   } else {
-    set verdict [format "PASS %d scan enables and %d gate test enables, worst setup %.3f ns at %s, worst hold %.3f ns, scan_en %.1f ns after the last shift edge" \
-      [llength $flop_pins] [llength $gate_pins] $worst_setup $worst_setup_pin $worst_hold $input_delay_max]
+    set verdict [format "PASS %d scan enables and %d gate test enables, worst setup %.3f ns rising and %.3f ns falling (%s), worst hold %.3f ns, scan_en %.1f ns after the clock edge" \
+      [llength $flop_pins] [llength $gate_pins] $worst_rise $worst_fall $worst_setup_pin $worst_hold $input_delay_max]
   }
   if {$worst_setup_pin ne ""} {
     report_checks -path_delay max -from [get_ports scan_en] -through [get_pins $worst_setup_pin] -format full_clock_expanded
