@@ -70,7 +70,7 @@
       "+test=workload +seed=1",
       "+test=clusters +seed=2",
       "+test=late,queued +seed=3",
-      "+test=limit +seed=4",
+      "+test=limit,testmode +seed=4",
       "+test=registers,clears +seed=5",
       "+test=bist +seed=6",
       "+test=resets,pointers +seed=7",

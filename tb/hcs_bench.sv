@@ -49,7 +49,12 @@ package hcs_bench_pkg;
     logic        spi_sclk_level = 0;
     logic        spi_cs_n_level = 1;
     logic        spi_mosi_level = 0;
+    logic        test_mode_level = 0;
     event        levels_changed;
+
+    // TEST MODE
+    bit          core_clock_held = 0;   // clk_core stops low from its next fall
+    bit          bus_check_off = 0;     // out_data[7:0] may carry the scan chains
 
     // RUN SETTINGS
     string       test_name;

@@ -54,7 +54,10 @@ module hcs_tb;
   // CLOCKS
   initial begin
     #1.3;
-    forever #(bench.core_period / 2.0) pins.clk_core = ~pins.clk_core;
+    forever begin
+      #(bench.core_period / 2.0);
+      if (pins.clk_core || !bench.core_clock_held) pins.clk_core = ~pins.clk_core;
+    end
   end
 
   initial begin
@@ -67,7 +70,7 @@ module hcs_tb;
   // each core edge, a change of the bus and a fall of out_clk that are seen
   // now both happened at the previous edge.
   property bus_changes_on_out_clk_fall;
-    @(posedge pins.clk_core) disable iff (!pins.rst_n)
+    @(posedge pins.clk_core) disable iff (!pins.rst_n || bench.bus_check_off)
       $changed({out_valid, out_data}) |-> $fell(out_clk);
   endproperty
 
@@ -82,6 +85,7 @@ module hcs_tb;
       pins.spi_sclk = bench.spi_sclk_level;
       pins.spi_cs_n = bench.spi_cs_n_level;
       pins.spi_mosi = bench.spi_mosi_level;
+      pins.test_mode = bench.test_mode_level;
       for (int l = 0; l < LINKS; l++) begin
         pins.link_data[l] = bench.link_data_level[l];
         pins.link_strobe[l] = bench.link_strobe_level[l];

@@ -51,6 +51,7 @@ package hcs_tests_pkg;
         "queued": test_queued();
         "clears": test_clears();
         "saturation": test_saturation();
+        "testmode": test_testmode();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -1305,6 +1306,65 @@ package hcs_tests_pkg;
       expect_verdict(2, 900, VERDICT_ACCEPT);
       drain_output();
       final_check();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // RESET IN TEST MODE WITH THE CLOCK STOPPED
+    // -------------------------------------------------------------------------
+    // The core clock is held low and test_mode moves while clk_link is low
+    // too, so the clock muxes make no edge. The receiver stays off until the
+    // next rst_n, since out_data[7:0] carry the scan chains in the netlist.
+    task set_test_mode(bit level);
+      core_clock_held = 1;
+      wait (pins.clk_core === 1'b0);
+      @(negedge pins.clk_link);
+      #1.0;
+      receiver_on = 0;
+      bus_check_off = 1;
+      test_mode_level = level;
+      -> levels_changed;
+      if (!level) begin
+        #1.0;
+        core_clock_held = 0;
+        repeat (4) @(posedge pins.clk_core);
+        bus_check_off = 0;
+      end
+    endtask
+
+    // One capture edge, at least the 40 ns scan period after the last.
+    task capture_edge();
+      core_clock_held = 0;
+      @(posedge pins.clk_core);
+      core_clock_held = 1;
+      #36.0;
+    endtask
+
+    // rst_n acts directly in test mode, so a pulse with the clock stopped
+    // must clear the core's copy of the frame number along with the counter.
+    // The pulse comes at frame 20 or later, where a copy kept through it
+    // would close frame 0 at once. Frame 0 closes no earlier than 112 edges
+    // after the pulse, and its trailer later still, so out_valid stays low
+    // for the first 100 edges.
+    task test_testmode();
+      watchdog_us = 100.0;
+      chip_reset();
+      wait_frame(20);
+      set_test_mode(1);
+      rst_n_level = 0;
+      -> levels_changed;
+      #100.0;
+      rst_n_level = 1;
+      -> levels_changed;
+      #50.0;
+      for (int count = 1; count <= 100; count++) begin
+        capture_edge();
+        if (pins.out_valid !== 1'b0) begin
+          fail($sformatf("test mode: out_valid %b at capture edge %0d after rst_n with the clock stopped", pins.out_valid, count));
+          break;
+        end
+      end
+      set_test_mode(0);
+      chip_reset();
     endtask
 
   endclass
