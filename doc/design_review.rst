@@ -347,3 +347,118 @@ of about 25 mW.
        registers as expected differences.
      - The locked bench and March C- on the netlist. Equivalence against
        1.2 open, not run.
+
+Release 1.4 review
+------------------
+
+One reviewer new to the design read the requirements, the plan (with its
+section "Scan capture" as first committed in ``86b909b``), the interface
+and the test-mode description, and checked cases against the RTL and the
+routed netlist of release 1.3. The reviewer timed a capture cycle on the
+1.3 layout with constraints of their own (``scan_en`` held low, and in a
+second run the gates' test enables held low in place of the 1.4 wiring),
+and counted fault sites on its netlist with their own scripts. No
+simulation and no sign-off run were part of the review.
+
+On that layout every capture path met hold with at least 0.10 ns at the
+fast corner, the crossings that test mode makes synchronous included
+(link to core +0.13 ns, SPI to core +0.13 ns, core to link +0.19 ns, core
+to SPI +0.16 ns), and the 87 gates whose enable comes from another clock
+tree met hold. Every flop is clocked from the core, link or SPI tree, no
+register drives an asynchronous reset, the lockup latches feed only scan
+inputs, and all 12,205 scan enables come from the ``scan_en`` pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR14-1
+     - major
+     - The fault universe holds classes that no pattern in test mode can
+       reach. On the 1.3 netlist (211,087 signal pins, 422,174 faults) they
+       come to about 9%: reset pins tied high on 9,950 flops without a
+       reset (2.4%), tie outputs stuck at their own value (0.95%), SRAM pins
+       (1.8%), 1,932 cells whose outputs reach only SRAM inputs (1.9%),
+       spare cells (1.3%) and antenna diodes (0.7%). A fault coverage of
+       90% then leaves about one point for all else.
+     - The universe stays as the plan defines it (every signal pin), and
+       the target is not moved. The plan states the risk before the first
+       grade, and the grade counts each class with the structural reason
+       that makes it untestable.
+     - The fault grade's class counts on the routed 1.4 netlist
+       (``make scan-grade``).
+   * - DR14-2
+     - major
+     - SRAM read data is unknown in test mode, so the enables of the ten
+       read capture gates (``u_capture_gate`` in each frame bank and sort
+       buffer, enable ``read_taken``) cannot be observed: whether the
+       register takes an unknown word or keeps its loaded one shows only
+       as an unknown.
+     - None in the RTL for 1.4. The grade masks an unknown capture per
+       pattern, not per register, so the 320 capture registers are observed
+       in every pattern in which their gate stays shut. Making the read
+       data known (a read before test mode, which the kit's model would
+       keep) rests on silicon behaviour that the model does not promise.
+     - The fault grade's class counts for those enables.
+   * - DR14-3
+     - major
+     - The own ``scan_en`` report was planned for its fall only. Its rise,
+       10 ns after the capture edge, must also reach every scan enable and
+       gate test enable before the first unload edge, or a gate shut at
+       that edge corrupts the unload of a good chip. The plan also said
+       that the fall comes while the clock is low, where with the tester's
+       waveform it comes while the clock is high.
+     - The report times both edges and prints them apart (``fe1785c``),
+       and the plan gives the tester's waveform and why neither edge can
+       glitch a gate.
+     - ``make scan-enable-timing`` on the finished layout.
+   * - DR14-4
+     - minor
+     - The eight scan-out muxes select on ``test_mode``, so their
+       functional input, from the framer's ``out_data[7:0]`` registers, is
+       never observed in test mode (16 pin faults). The registers
+       themselves are on the chains.
+     - None. The stitch keeps its select, and the grade counts these pins
+       as a class.
+     - The fault grade's class counts.
+   * - DR14-5
+     - minor
+     - The constraints take every mode other than shift for a functional
+       one, so a capture mode added to the list of modes alone would be
+       timed with ``test_mode`` low.
+     - The clocks, test-mode case analysis, clock-mux arcs and tester
+       budgets follow shift and capture together, and ``scan_en`` each mode
+       apart (``d2ce7bc``).
+     - Sign-off's capture mode, whose paths run through the clock muxes
+       on ``clk_core``.
+   * - DR14-6
+     - minor
+     - The plan did not say which end of the 95% interval is held against
+       the target. With 5,000 faults the interval is about 0.8 points each
+       side of 90%.
+     - The point estimate is held against the target and the interval is
+       given beside it (plan, section Scan capture).
+     - The fault grade report.
+   * - DR14-7
+     - minor
+     - The test-mode description gives the chains of the ``2797e7e``
+       layout (12,195 flops, 1,524 or 1,525 a chain), and the SPI clock mux
+       is an ``sg13g2_mux2_1`` in the routed 1.3 netlist, not the RTL's
+       ``sg13g2_mux2_2``.
+     - The description is brought to the 1.4 layout. The mux's size is
+       left to the repair, since any size passes the clock.
+     - The test-mode description of release 1.4.
+   * - DR14-8
+     - minor
+     - 63 gates hold a reset term in their enable (``reset_active`` in the
+       register file, ``~rst_n`` in the run former). Reset patterns stop
+       the clock, so a stuck-at-0 on that leg cannot be seen. The
+       registers behind them also have an asynchronous reset, so the fault
+       does not change a reset's outcome.
+     - None. The grade counts it in its classes.
+     - The fault grade's class counts.
