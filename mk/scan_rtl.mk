@@ -5,7 +5,7 @@
 .PHONY: scan-capture-rtl scan-capture-rtl-ci
 
 SCAN_RTL_PATTERNS ?= build/patterns/$(TOP).patterns
-SCAN_RTL_COUNT ?= 200
+SCAN_RTL_COUNT ?= 4000
 SCAN_RTL_CI_PATTERNS ?= build/patterns/$(TOP)_ci.patterns
 SCAN_RTL_CI_COUNT ?= all
 SCAN_RTL_FILES := tests/scan_capture_rtl/run.tcl tests/scan_capture_rtl/scan_capture_rtl_tb.sv \

@@ -712,22 +712,28 @@ set data $work_dir/patterns.txt
 set file [open $data w]
 puts $file "bits $register_bits"
 puts $file "loaded [join [lreverse $loaded] ""]"
-foreach pattern $pattern_list {
-  foreach part {load unload} {
-    set $part [lrepeat $register_bits x]
-    dict for {chain positions} $bit_of {
-      set position 0
-      foreach character [split [string tolower [dict get $pattern $part $chain]] ""] {
-        lset $part [dict get $positions $position] $character
-        incr position
-      }
+set chain_bits [dict create]
+dict for {chain positions} $bit_of {
+  dict set chain_bits $chain [lmap position [lsort -integer [dict keys $positions]] {dict get $positions $position}]
+}
+
+# Returns the load or unload of a pattern as one state vector, most significant bit first.
+proc state_vector {pattern part chain_bits register_bits} {
+  set bits [lrepeat $register_bits x]
+  dict for {chain chain_bit_list} $chain_bits {
+    foreach character [split [string tolower [dict get $pattern $part $chain]] ""] bit $chain_bit_list {
+      lset bits $bit $character
     }
   }
+  return [join [lreverse $bits] ""]
+}
+
+foreach pattern $pattern_list {
   puts $file "pattern [dict get $pattern number] [dict get $pattern kind]"
   puts $file "inputs [string reverse [string map {X 0} [dict get $pattern inputs]]]"
   puts $file "outputs [string reverse [string tolower [dict get $pattern outputs]]]"
-  puts $file "load [join [lreverse $load] ""]"
-  puts $file "unload [join [lreverse $unload] ""]"
+  puts $file "load [state_vector $pattern load $chain_bits $register_bits]"
+  puts $file "unload [state_vector $pattern unload $chain_bits $register_bits]"
 }
 puts $file "done"
 close $file
@@ -766,4 +772,4 @@ if {$status != 0 || ![regexp -line {^SCAN CAPTURE RTL PASS: (.*)$} $text -> resu
   verdict_fail $test "exit $status, [expr {[info exists result] ? $result : "no verdict from the bench"}];\
     $summary[expr {[llength $misses] ? "; first miss [lindex $misses 0], all in $work_dir/misses.txt" : ""}], see $log"
 }
-verdict_pass $test "$result; $summary, in $seconds s"
+verdict_pass $test "$result; $summary, simulated in $seconds s"

@@ -115,6 +115,10 @@ module scan_capture_rtl_tb;
     read_field("loaded");
     void'($fscanf(data_file, " %b", loaded));
 
+    // The RTL's assertions guard functional use. A pattern loads states that functional use never
+    // reaches, such as a bank writing and reading one address, so they are turned off here.
+    $assertoff(0, dut);
+
     // Test mode is entered under reset, and the reset leaves every register that no flop holds
     // at its reset value.
     apply_holds();
