@@ -18,6 +18,7 @@ if {$pattern_limit ne "all" && (![string is integer -strict $pattern_limit] || $
   verdict_fail $test "pattern count $pattern_limit is neither a positive number nor all"
 }
 file mkdir $work_dir
+file delete $work_dir/misses.txt $work_dir/unmapped_flops.txt
 
 # PATTERN FILE
 # Every line must parse. The header ends at the first pattern, and only the first patterns up to
@@ -32,6 +33,7 @@ set pattern_list {}
 set netlist ""
 set header_seen [dict create]
 set pattern ""
+set shift_patterns 0
 set line_number 0
 while {[gets $file line] >= 0} {
   incr line_number
@@ -91,7 +93,7 @@ while {[gets $file line] >= 0} {
         dict set cells $chain $position $instance
       }
       pattern {
-        if {[llength $fields] != 3 || [lindex $fields 2] ni {capture reset cs_reset}} {
+        if {[llength $fields] != 3 || [lindex $fields 2] ni {capture reset cs_reset shift}} {
           verdict_fail $test "$where: unparsed pattern line: $line"
         }
         set pattern [dict create number [lindex $fields 1] kind [lindex $fields 2]]
@@ -136,9 +138,14 @@ while {[gets $file line] >= 0} {
           verdict_fail $test "$where: pattern [dict get $pattern number] has no $part line"
         }
       }
-      lappend pattern_list $pattern
+      # A chain test shifts with scan_en high through the capture edge, which the RTL has no path for.
+      if {[dict get $pattern kind] eq "shift"} {
+        incr shift_patterns
+      } else {
+        lappend pattern_list $pattern
+      }
       set pattern ""
-      if {[llength $pattern_list] == $pattern_limit} {
+      if {[llength $pattern_list] + $shift_patterns == $pattern_limit} {
         break
       }
     }
@@ -172,7 +179,7 @@ dict for {chain properties} $chains {
   }
 }
 if {[llength $pattern_list] == 0} {
-  verdict_fail $test "$patterns holds no complete pattern"
+  verdict_fail $test "$patterns holds no complete capture or reset pattern among its first $pattern_limit"
 }
 
 # RTL SOURCES
@@ -456,11 +463,14 @@ foreach path [lsort [dict keys $registers]] {
 set register_bits $offset
 
 # Flop names of the netlist: the last index is the bit of the whole packed variable, and an
-# unpacked array adds its element before it.
+# unpacked array adds its element before it. A name that ends in an asynchronous reset to 1
+# ($_DFF_PN1_) belongs to a flop that holds the register's complement, since the kit's scan
+# flops only reset to 0.
 set bit_of [dict create]
 set flop_of [dict create]
 set unmapped {}
 set map_lines {}
+set reset_of [dict create]
 dict for {chain positions} $cells {
   dict for {position instance} $positions {
     set base [regsub {\$_[A-Z0-9_]+_$} $instance ""]
@@ -499,7 +509,11 @@ dict for {chain positions} $cells {
     }
     dict set flop_of $bit $instance
     dict set bit_of $chain $position $bit
-    lappend map_lines "$chain $position $instance $path $index $bit"
+    if {[regexp {\$_DFFE?_[PN][PN]([01])[PN]?_$} $instance -> reset_value]} {
+      dict set reset_of $bit $reset_value
+    }
+    lappend map_lines "$chain $position $instance $path $index $bit[expr {[dict exists $reset_of $bit] &&
+      [dict get $reset_of $bit] ? " inverted" : ""}]"
   }
 }
 if {[llength $unmapped] > 0} {
@@ -511,7 +525,7 @@ if {[llength $unmapped] > 0} {
 }
 
 set file [open $work_dir/flop_map.txt w]
-puts $file "chain position instance rtl_variable bit state_bit"
+puts $file "chain position instance rtl_variable bit state_bit polarity"
 puts $file [join $map_lines \n]
 close $file
 
@@ -558,6 +572,21 @@ foreach {- cell pins} [regexp -all -inline {\m(sg13g2_(?:buf|inv|dlygate)\w*)\s+
     }
   }
 }
+set scan_flops [dict create]
+foreach {- name} [regexp -all -inline {\msg13g2_sdfrbpq_\d+\s+\\(\S+)\s} $netlist_text] {
+  dict set scan_flops $name 1
+}
+dict for {chain positions} $cells {
+  dict for {position instance} $positions {
+    if {![dict exists $scan_flops $instance]} {
+      verdict_fail $test "cell $instance of chain $chain is no scan flop (sg13g2_sdfrbpq) of $netlist"
+    }
+  }
+}
+if {[dict size $scan_flops] != [dict size $flop_of]} {
+  verdict_fail $test "$netlist has [dict size $scan_flops] scan flops, the patterns [dict size $flop_of]"
+}
+
 set pad_of [dict create]
 foreach {- pins} [regexp -all -inline {\msg13g2_IOPadIn\s+\S+\s*\(([^;]*)\);} $netlist_text] {
   if {[regexp {\.p2c\(([^)]*)\)} $pins - net] && [regexp {\.pad\(([^)]*)\)} $pins - port]} {
@@ -682,7 +711,9 @@ set index 0
 foreach name $output_names {
   if {$chain_output_in_capture && [regexp {^out_data\[(\d+)\]$} $name -> chain] && $chain < $chain_count} {
     set length [dict get $chains $chain length]
-    puts $file "  strobe_outputs\[$index\] = state\[[dict get $bit_of $chain [expr {$length - 1}]]\];"
+    set bit [dict get $bit_of $chain [expr {$length - 1}]]
+    set complement [expr {[dict exists $reset_of $bit] && [dict get $reset_of $bit] ? "~" : ""}]
+    puts $file "  strobe_outputs\[$index\] = ${complement}state\[$bit\];"
   } else {
     puts $file "  strobe_outputs\[$index\] = $name;"
   }
@@ -703,7 +734,9 @@ close $file
 
 # BENCH DATA
 # Vectors are written most significant bit first, so that bit i of a vector is RTL state bit i,
-# input i or output i. Bits that no flop holds are not loaded, and X inputs are driven low.
+# input i or output i. Bits that no flop holds are not loaded, and X inputs are driven low. The
+# reset vector gives each register bit's reset value as the flop names state it, and the bench
+# checks it against the RTL's, which also checks the polarity of the map.
 set loaded [lrepeat $register_bits 0]
 foreach bit [dict keys $flop_of] {
   lset loaded $bit 1
@@ -712,6 +745,14 @@ set data $work_dir/patterns.txt
 set file [open $data w]
 puts $file "bits $register_bits"
 puts $file "loaded [join [lreverse $loaded] ""]"
+set inverted [lrepeat $register_bits 0]
+set reset [lrepeat $register_bits x]
+dict for {bit value} $reset_of {
+  lset inverted $bit $value
+  lset reset $bit $value
+}
+puts $file "inverted [join [lreverse $inverted] ""]"
+puts $file "reset [join [lreverse $reset] ""]"
 set chain_bits [dict create]
 dict for {chain positions} $bit_of {
   dict set chain_bits $chain [lmap position [lsort -integer [dict keys $positions]] {dict get $positions $position}]
@@ -756,6 +797,9 @@ foreach {- number bit expected actual} [regexp -all -inline -line {^miss pattern
   set name [expr {[dict exists $flop_of $bit] ? [dict get $flop_of $bit] : "RTL bit $bit"}]
   lappend misses "pattern $number: $name expected $expected, RTL $actual"
 }
+foreach {- bit expected actual} [regexp -all -inline -line {^miss reset bit (\d+) expected (\S) rtl (\S)$} $text] {
+  lappend misses "reset: [dict get $flop_of $bit] resets to $expected by its name, RTL $actual"
+}
 foreach {- number index expected actual} [regexp -all -inline -line {^miss pattern (\S+) output (\d+) expected (\S) rtl (\S)$} $text] {
   lappend misses "pattern $number: output [lindex $output_names $index] expected $expected, RTL $actual"
 }
@@ -764,9 +808,11 @@ if {[llength $misses] > 0} {
   puts $file [join $misses \n]
   close $file
 }
-set summary "[llength $pattern_list] patterns of $patterns on the RTL of $design, [dict size $flop_of] flops mapped,\
+set summary "[llength $pattern_list] patterns of $patterns on the RTL of $design\
+  ([expr {$shift_patterns ? "$shift_patterns chain tests left out, " : ""}][dict size $flop_of] flops mapped,\
+  [tcl::mathop::+ 0 {*}[dict values $reset_of]] of them inverted,\
   $removed_bits RTL bits without a flop (removed_registers.txt), gate test enables on $gate_enable_pin,\
-  out_data\[7:0\] [expr {$chain_output_in_capture ? "from the chains" : "functional"}] in capture"
+  out_data\[7:0\] [expr {$chain_output_in_capture ? "from the chains" : "functional"}] in capture)"
 if {$status != 0 || ![regexp -line {^SCAN CAPTURE RTL PASS: (.*)$} $text -> result]} {
   regexp -line {SCAN CAPTURE RTL FAIL: (.*)$} $text -> result
   verdict_fail $test "exit $status, [expr {[info exists result] ? $result : "no verdict from the bench"}];\

@@ -76,8 +76,11 @@ module scan_capture_rtl_tb;
   int    compared_bits = 0;
   int    compared_outputs = 0;
   int    gate_errors = 0;
+  int    reset_misses = 0;
 
   logic [REGISTER_BITS-1:0] loaded;
+  logic [REGISTER_BITS-1:0] inverted;
+  logic [REGISTER_BITS-1:0] reset_state;
   logic [REGISTER_BITS-1:0] load;
   logic [REGISTER_BITS-1:0] unload;
   logic [REGISTER_BITS-1:0] state;
@@ -114,6 +117,10 @@ module scan_capture_rtl_tb;
     end
     read_field("loaded");
     void'($fscanf(data_file, " %b", loaded));
+    read_field("inverted");
+    void'($fscanf(data_file, " %b", inverted));
+    read_field("reset");
+    void'($fscanf(data_file, " %b", reset_state));
 
     // The RTL's assertions guard functional use. A pattern loads states that functional use never
     // reaches, such as a bank writing and reading one address, so they are turned off here.
@@ -129,6 +136,17 @@ module scan_capture_rtl_tb;
     apply_holds();
     scan_en = 1'b0;
     #30;
+
+    // Reset values
+    state = read_registers();
+    for (int bit_index = 0; bit_index < REGISTER_BITS; bit_index++) begin
+      if (reset_state[bit_index] !== 1'bx && state[bit_index] !== reset_state[bit_index]) begin
+        if (reset_misses < MISSES_SHOWN) begin
+          $display("miss reset bit %0d expected %b rtl %b", bit_index, reset_state[bit_index], state[bit_index]);
+        end
+        reset_misses++;
+      end
+    end
 
     forever begin
       if ($fscanf(data_file, " %s", keyword) != 1) begin
@@ -157,7 +175,7 @@ module scan_capture_rtl_tb;
       state = read_registers();
       for (int bit_index = 0; bit_index < REGISTER_BITS; bit_index++) begin
         if (loaded[bit_index]) begin
-          state[bit_index] = load[bit_index];
+          state[bit_index] = load[bit_index] ^ inverted[bit_index];
         end
       end
       write_registers(state);
@@ -208,8 +226,8 @@ module scan_capture_rtl_tb;
       endcase
       #5;
 
-      // Unload
-      state = read_registers();
+      // Unload, with each bit as its flop holds it
+      state = read_registers() ^ inverted;
       if (observed_file != 0) begin
         $fdisplay(observed_file, "pattern %s %b %b", number, state, strobed);
       end
@@ -233,7 +251,9 @@ module scan_capture_rtl_tb;
     if (observed_file != 0) begin
       $fclose(observed_file);
     end
-    if (gate_errors > 0) begin
+    if (reset_misses > 0) begin
+      $error("SCAN CAPTURE RTL FAIL: %0d register bits reset unlike their flop names", reset_misses);
+    end else if (gate_errors > 0) begin
       $error("SCAN CAPTURE RTL FAIL: in %0d of %0d patterns the RTL's clock gate test enables differ from the netlist's, whose gates take %s, and %0d misses",
         gate_errors, patterns, GATE_ENABLE_PIN, misses);
     end else if (patterns == 0 || compared_bits == 0) begin
