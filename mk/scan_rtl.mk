@@ -6,7 +6,8 @@
 
 SCAN_RTL_PATTERNS ?= build/patterns/$(TOP).patterns
 SCAN_RTL_COUNT ?= 4000
-SCAN_RTL_CI_PATTERNS ?= build/patterns/$(TOP)_ci.patterns
+# The CI patterns are those of the pattern generator's CI run on the placed netlist.
+SCAN_RTL_CI_PATTERNS ?= build/patterns/ci/$(TOP).patterns
 SCAN_RTL_CI_COUNT ?= all
 SCAN_RTL_FILES := tests/scan_capture_rtl/run.tcl tests/scan_capture_rtl/scan_capture_rtl_tb.sv \
   tests/scan_capture_rtl/register_list_tb.sv scripts/simulation.tcl design.json
