@@ -547,7 +547,7 @@ foreach field $fields {
 }
 set removed_bits [expr {$register_bits - [dict size $flop_of]}]
 set file [open $work_dir/removed_registers.txt w]
-puts $file "# RTL register bits without a scan flop, left at their reset value"
+puts $file "# RTL register bits without a scan flop, left as reset leaves them (unknown without a reset); bits count from 0"
 puts -nonewline $file [join $removed \n][expr {[llength $removed] ? "\n" : ""}]
 close $file
 
@@ -793,12 +793,12 @@ lassign [run_simulation $test $command $file_list [list +data=$data +observed=$o
 # A miss is printed with the netlist flop that holds the bit.
 set text [read_log $log]
 set misses {}
+foreach {- bit expected actual} [regexp -all -inline -line {^miss reset bit (\d+) expected (\S) rtl (\S)$} $text] {
+  lappend misses "reset: [dict get $flop_of $bit] resets to $expected by its name, RTL $actual"
+}
 foreach {- number bit expected actual} [regexp -all -inline -line {^miss pattern (\S+) bit (\d+) expected (\S) rtl (\S)$} $text] {
   set name [expr {[dict exists $flop_of $bit] ? [dict get $flop_of $bit] : "RTL bit $bit"}]
   lappend misses "pattern $number: $name expected $expected, RTL $actual"
-}
-foreach {- bit expected actual} [regexp -all -inline -line {^miss reset bit (\d+) expected (\S) rtl (\S)$} $text] {
-  lappend misses "reset: [dict get $flop_of $bit] resets to $expected by its name, RTL $actual"
 }
 foreach {- number index expected actual} [regexp -all -inline -line {^miss pattern (\S+) output (\d+) expected (\S) rtl (\S)$} $text] {
   lappend misses "pattern $number: output [lindex $output_names $index] expected $expected, RTL $actual"
@@ -816,6 +816,6 @@ set summary "[llength $pattern_list] patterns of $patterns on the RTL of $design
 if {$status != 0 || ![regexp -line {^SCAN CAPTURE RTL PASS: (.*)$} $text -> result]} {
   regexp -line {SCAN CAPTURE RTL FAIL: (.*)$} $text -> result
   verdict_fail $test "exit $status, [expr {[info exists result] ? $result : "no verdict from the bench"}];\
-    $summary[expr {[llength $misses] ? "; first miss [lindex $misses 0], all in $work_dir/misses.txt" : ""}], see $log"
+    $summary[expr {[llength $misses] ? "; first miss [lindex $misses 0], up to 20 a pattern in $work_dir/misses.txt" : ""}], see $log"
 }
 verdict_pass $test "$result; $summary, simulated in $seconds s"
