@@ -1,0 +1,241 @@
+source [file join [file dirname [info script]] .. .. scripts simulation.tcl]
+
+set test "scan capture"
+set netlist [expr {$argc > 0 ? [lindex $argv 0] : "build/layout/final.v"}]
+set pattern_file [expr {$argc > 1 ? [lindex $argv 1] : "build/patterns/hcs_chip.patterns"}]
+set wanted [expr {$argc > 2 ? [lindex $argv 2] : 8}]
+set work_dir [expr {$argc > 3 ? [lindex $argv 3] : "build/tests/scan_capture"}]
+set chain_count 8
+set limit_s 1800
+set max_steps 262144
+
+set command [simulator_command $test]
+set models [kit_models $test 1]
+require_file $test $netlist
+require_file $test $pattern_file
+if {![string is integer -strict $wanted] || $wanted < 1} {
+  verdict_fail $test "pattern count $wanted is not a positive number"
+}
+
+# PATTERN FILE
+# Every line must be known; a pattern is kept only once its end line is read.
+set file [open $pattern_file r]
+set lines [split [read $file] \n]
+close $file
+
+set holds [dict create]
+set inputs {}
+set outputs {}
+set chains [dict create]
+set cells 0
+set patterns {}
+set current {}
+set line_number 0
+foreach line $lines {
+  incr line_number
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line " "]
+  set key [lindex $fields 0]
+  set where "$pattern_file:$line_number"
+  if {$line_number == 1 && $line ne "format hcs-scan-patterns 1"} {
+    verdict_fail $test "$where: not a pattern file of format hcs-scan-patterns 1"
+  }
+  if {[dict size $current] == 0} {
+    switch -- $key {
+      format - design - netlist {}
+      hold {
+        if {[llength $fields] != 3} { verdict_fail $test "$where: unparsed line" }
+        dict set holds [lindex $fields 1] [lindex $fields 2]
+      }
+      inputs - outputs {
+        set names [lrange $fields 2 end]
+        if {[llength $names] != [lindex $fields 1]} { verdict_fail $test "$where: count differs from the names" }
+        set $key $names
+      }
+      chain {
+        lassign $fields - chain scan_in scan_out length
+        if {[llength $fields] != 5 || ![string is integer -strict $length]} { verdict_fail $test "$where: unparsed line" }
+        dict set chains $chain [list $scan_in $scan_out $length]
+      }
+      cell {
+        if {[llength $fields] != 4} { verdict_fail $test "$where: unparsed line" }
+        incr cells
+      }
+      pattern {
+        if {[llength $fields] != 3 || [lindex $fields 2] ni {capture reset cs_reset shift}} {
+          verdict_fail $test "$where: unparsed line"
+        }
+        set current [dict create number [lindex $fields 1] kind [lindex $fields 2] load {} unload {}]
+      }
+      default { verdict_fail $test "$where: unparsed line" }
+    }
+    continue
+  }
+  switch -- $key {
+    load - unload {
+      lassign $fields - chain bits
+      if {[llength $fields] != 3 || ![dict exists $chains $chain] ||
+          [string length $bits] != [lindex [dict get $chains $chain] 2] || ![regexp {^[01X]*$} $bits]} {
+        verdict_fail $test "$where: unparsed line"
+      }
+      dict set current $key $chain $bits
+    }
+    inputs - outputs {
+      set bits [lindex $fields 1]
+      if {[llength $fields] != 2 || [string length $bits] != [llength [set $key]] || ![regexp {^[01X]*$} $bits]} {
+        verdict_fail $test "$where: unparsed line"
+      }
+      dict set current $key $bits
+    }
+    end {
+      if {[dict size [dict get $current load]] != $chain_count || [dict size [dict get $current unload]] != $chain_count ||
+          ![dict exists $current inputs] || ![dict exists $current outputs]} {
+        verdict_fail $test "$where: pattern [dict get $current number] is incomplete"
+      }
+      lappend patterns $current
+      set current {}
+    }
+    default { verdict_fail $test "$where: unparsed line" }
+  }
+}
+if {[dict size $current] != 0} { verdict_fail $test "$pattern_file: the last pattern has no end" }
+if {[llength $patterns] == 0} { verdict_fail $test "$pattern_file holds no patterns" }
+
+# The bench holds the pins of the scan shift test, so the file must ask for exactly those.
+set expected_holds {test_mode 1 rst_n 1 spi_cs_n 0 clk_link 0 spi_sclk 0}
+if {[lsort -stride 2 $holds] ne [lsort -stride 2 $expected_holds]} {
+  verdict_fail $test "the file holds {$holds}, the bench {$expected_holds}"
+}
+if {[dict size $chains] != $chain_count} { verdict_fail $test "the file lists [dict size $chains] chains, not $chain_count" }
+set longest 0
+set flop_total 0
+dict for {chain entry} $chains {
+  lassign $entry scan_in scan_out length
+  set expected_in "link[expr {$chain % 6}]_data\[[expr {$chain / 6}]\]"
+  if {$scan_in ne $expected_in || $scan_out ne "out_data\[$chain\]"} {
+    verdict_fail $test "chain $chain runs from $scan_in to $scan_out, not $expected_in to out_data\[$chain\]"
+  }
+  set longest [expr {max($longest, $length)}]
+  incr flop_total $length
+}
+if {$cells != $flop_total} { verdict_fail $test "the file places $cells cells on chains of $flop_total flops" }
+
+# The patterns must belong to the netlist: its scan flops are the chains' flops.
+set file [open $netlist r]
+set scan_flops [regexp -all -line {^\s*sg13g2_sdf\w+\s} [read $file]]
+close $file
+if {$scan_flops != $flop_total} { verdict_fail $test "$netlist has $scan_flops scan flops, the pattern file $flop_total" }
+
+# BENCH PORTS
+# Bit i of the bench's data vector and of its output vector, by port name.
+set bench_inputs {}
+for {set link 0} {$link < 6} {incr link} {
+  for {set bit 0} {$bit < 4} {incr bit} { lappend bench_inputs "link${link}_data\[$bit\]" }
+}
+for {set link 0} {$link < 6} {incr link} { lappend bench_inputs "link${link}_strobe" }
+lappend bench_inputs spi_mosi
+set bench_outputs {}
+for {set bit 0} {$bit < 12} {incr bit} { lappend bench_outputs "out_data\[$bit\]" }
+lappend bench_outputs out_valid out_clk out_busy spi_miso
+foreach name $inputs {
+  if {$name ni $bench_inputs} { verdict_fail $test "the bench has no input $name" }
+}
+foreach name $outputs {
+  if {$name ni $bench_outputs} { verdict_fail $test "the bench has no output $name" }
+}
+
+# TESTER PROGRAM
+# One line a step, most significant field first: operation (3 bits), pattern (16), cycle (16),
+# scan inputs, expected scan outputs and their care mask (8 each), data inputs (31), expected
+# outputs and their care mask (16 each). A shift step drives the scan inputs, compares the
+# chain outputs and then clocks; an event step sets the inputs, strobes the outputs and then
+# applies its pattern's event. The unload of one pattern is shifted out while the next loads.
+set operations {shift 0 capture 1 reset 2 cs_reset 3 shift_event 4}
+proc binary {value width} {
+  set bits ""
+  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} { append bits [expr {($value >> $bit) & 1}] }
+  return $bits
+}
+proc vector {names values} {
+  # names: bench order; values: name -> bit
+  set bits ""
+  foreach name [lreverse $names] {
+    append bits [expr {[dict exists $values $name] ? [dict get $values $name] : 0}]
+  }
+  return $bits
+}
+
+set selected [lrange $patterns 0 [expr {$wanted - 1}]]
+set steps {}
+set previous {}
+set pattern_count 0
+foreach pattern [concat $selected [list {}]] {
+  for {set cycle 0} {$cycle < $longest} {incr cycle} {
+    set scan_in ""
+    set expect ""
+    set care ""
+    for {set chain [expr {$chain_count - 1}]} {$chain >= 0} {incr chain -1} {
+      set length [lindex [dict get $chains $chain] 2]
+      set in_bit 0
+      if {[dict size $pattern] > 0} {
+        set position [expr {$longest - 1 - $cycle}]
+        if {$position < $length} { set in_bit [string index [dict get $pattern load $chain] $position] }
+        if {$in_bit eq "X"} { set in_bit 0 }
+      }
+      set out_bit X
+      if {[dict size $previous] > 0 && $cycle < $length} {
+        set out_bit [string index [dict get $previous unload $chain] [expr {$length - 1 - $cycle}]]
+      }
+      append scan_in $in_bit
+      append expect [expr {$out_bit eq "1" ? 1 : 0}]
+      append care [expr {$out_bit eq "X" ? 0 : 1}]
+    }
+    set number [expr {[dict size $previous] > 0 ? [dict get $previous number] : 65535}]
+    lappend steps "[binary 0 3][binary $number 16][binary $cycle 16]$scan_in$expect$care[string repeat 0 63]"
+  }
+  if {[dict size $pattern] == 0} break
+
+  set values [dict create]
+  foreach name $inputs bit [split [dict get $pattern inputs] ""] {
+    dict set values $name [expr {$bit eq "1" ? 1 : 0}]
+  }
+  set expected [dict create]
+  set cares [dict create]
+  foreach name $outputs bit [split [dict get $pattern outputs] ""] {
+    dict set expected $name [expr {$bit eq "1" ? 1 : 0}]
+    dict set cares $name [expr {$bit eq "X" ? 0 : 1}]
+  }
+  set kind [dict get $pattern kind]
+  set operation [dict get $operations [expr {$kind eq "shift" ? "shift_event" : $kind}]]
+  lappend steps "[binary $operation 3][binary [dict get $pattern number] 16][binary 0 16][string repeat 0 24][vector $bench_inputs $values][vector $bench_outputs $expected][vector $bench_outputs $cares]"
+  set previous $pattern
+  incr pattern_count
+}
+if {[llength $steps] > $max_steps} { verdict_fail $test "[llength $steps] steps exceed the bench's $max_steps" }
+
+file mkdir $work_dir
+set program $work_dir/program.txt
+set file [open $program w]
+puts $file [join $steps \n]
+close $file
+
+# SIMULATION
+set file_list $work_dir/files.f
+write_file_list $file_list $models [list $netlist tests/scan_capture/scan_capture_tb.sv]
+set log $work_dir/simulation.log
+set plusargs [list +program=[file normalize $program] +steps=[llength $steps]]
+lassign [run_simulation $test $command $file_list $plusargs $log $limit_s] status seconds
+
+# VERDICT
+set text [read_log $log]
+set kinds [lsort -unique [lmap pattern $selected {dict get $pattern kind}]]
+if {$status != 0 || ![regexp -line {^SCAN CAPTURE PASS: (\d+) patterns, (\d+) steps, (\d+) bits compared} $text - ran ran_steps compared]} {
+  set wrong [regexp -inline -line {^pattern \d+ .*wrong.*$} $text]
+  verdict_fail $test "exit $status on $netlist with $pattern_count patterns of $pattern_file\
+    [expr {[llength $wrong] ? "([lindex $wrong 0])" : ""}], see $log"
+}
+if {$ran != $pattern_count || $ran_steps != [llength $steps]} {
+  verdict_fail $test "the bench ran $ran patterns in $ran_steps steps, not $pattern_count in [llength $steps]"
+}
+verdict_pass $test "$pattern_count patterns ([join $kinds {, }]) of $pattern_file applied serially through\
+  $chain_count chains, $compared bits compared, on $netlist in $seconds s"
