@@ -345,21 +345,21 @@ every clock gate's SCE is driven from ``test_mode``.
    * - Sampled, seed 1
      - 20,000
    * - Detected
-     - 17,012: 6,165 by the chain test, 145 by the resets, 10,702 by
+     - 17,195: 6,165 by the chain test, 145 by the resets, 10,885 by
        captures
    * - Untestable by the classes above
      - 2,445 (12.2%)
    * - Undetected and not proved
-     - 543 (2.7%)
+     - 360 (1.8%)
    * - Fault coverage
-     - 85.06% (95% interval 84.56% to 85.55%)
+     - 85.97% (95% interval 85.49% to 86.45%)
    * - Test coverage
-     - 96.91% (95% interval 96.64% to 97.15%)
+     - 97.95% (95% interval 97.73% to 98.15%)
    * - Patterns
-     - 830 in the scan file (828 captures, one reset, one chip-select
-       reset), 21.3 MB, and 12 in the chain-test file, 1.2 MB
+     - 885 in the scan file (883 captures, one reset, one chip-select
+       reset), 22.8 MB, and 12 in the chain-test file, 1.2 MB
    * - Run time
-     - 33 s for generation and grade
+     - 76 s for generation and grade
 
 The fault coverage misses the target of 90.0%. The untestable classes
 alone take 12.2% of the sample, so no pattern set can pass 87.8% on this
@@ -370,9 +370,30 @@ masks (288), which the 1.4 netlist opens to capture.
 
 .. code-block:: text
 
-   scan grade: FAIL, fault coverage 85.06% (84.56 to 85.55) of 20000 sampled faults, test coverage 96.91%, target 90.0%, 842 patterns, on build/release13/final.v in 33 s
-   scan capture: PASS, 8 patterns (capture, cs_reset, reset) of build/patterns/hcs_chip.patterns applied serially through 8 chains, 95848 bits compared, on build/release13/final.v in 11 s
+   scan grade: FAIL, fault coverage 85.97% (85.49 to 86.45) of 20000 sampled faults, test coverage 97.95%, target 90.0%, 897 patterns, on build/release13/final.v in 76 s
+   scan capture: PASS, 8 patterns (capture, cs_reset, reset) of build/patterns/hcs_chip.patterns applied serially through 8 chains, 95848 bits compared, on build/release13/final.v in 18 s
    scan capture: PASS, 4 patterns (shift) of build/patterns/hcs_chip_chain.patterns applied serially through 8 chains, 48884 bits compared, on build/release13/final.v in 5 s
+
+The grade rose in these steps on the same netlist and sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Patterns
+     - Fault coverage
+   * - Random captures until a block of 64 found nothing for 8 blocks,
+       with 400 blocks at most, which ended the run before any weighted
+       block
+     - 1,243
+     - 82.48%
+   * - Weighted captures once random ones yield fewer than 8 faults in 16
+       blocks, then reverse compaction
+     - 842
+     - 85.06%
+   * - Both phases run until 16 blocks yield nothing (the default)
+     - 897
+     - 85.97%
 
 Self-checks
 ~~~~~~~~~~~
@@ -386,5 +407,14 @@ Each check was seen to fail once on a bad input:
   flipped (pattern 0, chain 3, position 700): 1 of 95,848 bits wrong, at
   unload cycle 825 as the position gives.
 * The serial test fails on a copy of the routed netlist in which the D pin
-  of one flop (chain 0, position 100) is tied to the opposite of its
-  expected capture: pattern 0 and every later capture read it wrong.
+  of one flop (chain 0, position 100) is tied to 1: captures 0, 1, 2, 3
+  and 5, which expect a 0 there, read it wrong.
+* Pin A of a NAND gate was tied high in copies of the routed netlist. The
+  fault simulator, grading the scan file against each copy, put the first
+  wrong expected value at capture 3 for ``_44630_``, at capture 5 for
+  ``_39242_`` and at capture 117 for ``_35134_``. The serial test of the
+  first eight patterns failed in pattern 3 alone, in pattern 5 alone, and
+  passed, in that order.
+
+The fault simulator and the serial test share no model, so these runs
+also compare the hand-written cell models with the kit's.

@@ -266,15 +266,15 @@ std::string untestable_class(const Design &design, const Analysis &analysis, con
       gate.in[0] >= 0 && analysis.always_unknown[gate.in[0]])
     return "SRAM read data unknown in test mode";
   int constant = analysis.constant[net];
+  bool observed = fault.output ? analysis.observed[net] : analysis.pin_observed[fault.gate][fault.pin];
+  if (analysis.functional_clock[net] && (!observed || constant == fault.value)) return "unselected functional clocks";
   if (constant >= 0 && constant == fault.value) {
     if (analysis.reset_pin[net] && constant == 1) return "reset pins held inactive";
     if (is_tie(design, fault.gate) || (design.nets[net].driver >= 0 && is_tie(design, design.nets[net].driver)))
       return "tie cells stuck at their own value";
     return "stuck at a test-mode constant";
   }
-  bool observed = fault.output ? analysis.observed[net] : analysis.pin_observed[fault.gate][fault.pin];
   if (observed) return "";
-  if (analysis.functional_clock[net]) return "unselected functional clocks";
   bool any = fault.output ? analysis.observed_any[net] : analysis.pin_observed_any[fault.gate][fault.pin];
   if (!any) return analysis.feeds_sram[net] ? "logic feeding only SRAM inputs" : "no path to an observed point";
   bool open = fault.output ? analysis.observed_open[net] : analysis.pin_observed_open[fault.gate][fault.pin];
@@ -302,8 +302,8 @@ const std::map<std::string, std::string> arguments = {
      "with test_mode 1 and clk_link, spi_sclk 0 the net is constant for every other input and state, and the "
      "fault holds it at that value"},
     {"unselected functional clocks",
-     "the site lies in the fan-out of clk_link or spi_sclk and every path from it is cut by a test-mode "
-     "constant (the clock muxes select clk_core)"},
+     "the site lies in the fan-out of clk_link or spi_sclk, held at 0, and is stuck at 0 or cut from every "
+     "observed point by a test-mode constant (the clock muxes select clk_core)"},
     {"logic feeding only SRAM inputs", "every structural path from the site ends at SRAM macro inputs"},
     {"no path to an observed point", "no structural path leads from the site to a port or a scan flop"},
     {"clock-gate enables masked by the test enable",

@@ -25,7 +25,7 @@ struct Options {
   int capture_limit = 0;     // 0: no limit
   int budget_s = 420;
   int window = 16;           // blocks over which the yield of new detections is judged
-  int least_yield = 8;       // detections in a window below which a phase ends
+  int least_yield = 1;       // detections in a window below which a phase ends
   int max_blocks = 4000;
   double target = 90.0;
 };
@@ -62,6 +62,7 @@ Options parse_options(int argc, char **argv) {
     else if (name == "--budget-s") options.budget_s = std::stoi(value());
     else if (name == "--target") options.target = std::stod(value());
     else if (name == "--explain") options.explain = value();
+    else if (name == "--least-yield") options.least_yield = std::stoi(value());
     else usage("unknown option " + name);
   }
   if (options.netlist.empty() || options.liberty.empty() || options.chains.empty() || options.order.empty() ||
@@ -704,10 +705,15 @@ int main(int argc, char **argv) {
     auto expected = graded;
     fill_expected(design, setup, simulator, expected);
     size_t mismatched = 0;
-    for (size_t n = 0; n < graded.size(); n++)
-      if (graded[n].unload != expected[n].unload || graded[n].outputs != expected[n].outputs) mismatched++;
+    std::string first;
+    for (size_t n = 0; n < graded.size(); n++) {
+      if (graded[n].unload == expected[n].unload && graded[n].outputs == expected[n].outputs) continue;
+      if (++mismatched <= 10) first += (first.empty() ? "" : ", ") + std::string(kind_names[graded[n].kind]) + " " +
+                                       std::to_string(n < graded.size() - chain_test.size() ? n : n - (graded.size() - chain_test.size()));
+    }
     if (mismatched) throw Error(std::to_string(mismatched) + " patterns of " + options.patterns + " and " +
-                                options.chain_patterns + " expect values that the good machine does not give");
+                                options.chain_patterns + " expect values that the good machine does not give (" +
+                                first + ")");
     std::vector<int> kind_of(list.faults.size(), -1);
     std::vector<int> remaining(list.faults.size());
     for (size_t i = 0; i < remaining.size(); i++) remaining[i] = (int)i;
