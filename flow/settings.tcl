@@ -278,7 +278,9 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set extractor [setting EXTRACTOR openroad]
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}
-set eco_setup_margin 0.05
+# Release 1.4 keeps at least 0.25 ns of setup at the slow corner, so repair after extraction aims
+# above that, for the wires that the detailed router lays again.
+set eco_setup_margin 0.32
 set eco_hold_margin 0.03
 set eco_slew_margin 10
 set eco_capacitance_margin 10
