@@ -506,13 +506,22 @@ Test modes
 ----------
 
 With ``test_mode`` high, every register runs on ``clk_core``, the reset
-synchronizers are bypassed so that ``rst_n`` acts directly, clock gates are
-enabled through their test input, SRAM enables are held low, and
-``out_data[7:0]`` carry the eight scan chain outputs. Scan chain k enters
-on ``link(k mod 6)_data[k div 6]`` and leaves on ``out_data[k]``. Scan shift
-runs at 25 MHz with ``scan_en`` high. ``spi_cs_n`` must be low while a
-chain shifts, because it resets the SPI bit counter and shift register, and
-with it high they hold their part of the chain still.
+synchronizers are bypassed so that ``rst_n`` acts directly, SRAM enables
+are held low, and ``out_data[7:0]`` carry the eight scan chain outputs.
+Scan chain k enters on ``link(k mod 6)_data[k div 6]`` and leaves on
+``out_data[k]``. Scan shift runs at 25 MHz with ``scan_en`` high.
+``spi_cs_n`` must be low while a chain shifts, because it resets the SPI
+bit counter and shift register, and with it high they hold their part of
+the chain still.
+
+``scan_en`` opens every clock gate through its test input. With
+``test_mode`` high and ``scan_en`` low, one rising edge of ``clk_core`` is a
+capture: every register loads its functional next state, and a register
+behind a clock gate loads only where the gate's enable is set. From release
+1.4 on, ``scan_en`` low leaves the gates to their enables in capture. In
+release 1.3 and earlier ``test_mode`` opened them, so every gated register
+loaded in a capture. In functional use both pins are low, and the chip
+behaves the same in every release.
 
 Earlier releases
 ----------------
