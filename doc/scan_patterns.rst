@@ -235,6 +235,15 @@ and inputs until fewer than 8 new faults come from 16 blocks, and then
 blocks of weighted captures, where each pattern takes a 1 on every load
 bit and input with a chance of 1/8, 1/4, 1/2, 3/4 or 7/8, until their yield
 falls off in the same way or the time budget (``SCAN_BUDGET_S``) runs out.
+Each fault that is then left, and that no class below proves untestable,
+is given to a solver (``SCAN_SOLVER``, z3 by default, for at most
+``SCAN_TOPUP_S`` seconds). The formula is the fault's cone in the phase
+before a capture, in the same three-valued logic as the simulator, over
+the loads and inputs that the cone reads, and it asks for a binary
+difference at a strobed output or at the value that a reached flop takes.
+It assumes that every flop is clocked, so each pattern from it, with its
+other bits random, is fault-simulated like any other before it counts.
+
 A pattern is kept only if it is the first to detect a fault, and the kept
 captures are then simulated again from the last to the first, after the
 chain test and resets, dropping any that detect nothing new.
@@ -345,21 +354,22 @@ every clock gate's SCE is driven from ``test_mode``.
    * - Sampled, seed 1
      - 20,000
    * - Detected
-     - 17,195: 6,165 by the chain test, 145 by the resets, 10,885 by
+     - 17,536: 6,165 by the chain test, 145 by the resets, 11,226 by
        captures
    * - Untestable by the classes above
      - 2,445 (12.2%)
    * - Undetected and not proved
-     - 360 (1.8%)
+     - 19 (0.1%), 18 of them with no capture pattern in the solver's
+       model
    * - Fault coverage
-     - 85.97% (95% interval 85.49% to 86.45%)
+     - 87.68% (95% interval 87.22% to 88.13%)
    * - Test coverage
-     - 97.95% (95% interval 97.73% to 98.15%)
+     - 99.89% (95% interval 99.83% to 99.93%)
    * - Patterns
-     - 885 in the scan file (883 captures, one reset, one chip-select
-       reset), 22.8 MB, and 12 in the chain-test file, 1.2 MB
+     - 945 in the scan file (943 captures, one reset, one chip-select
+       reset), 24.2 MB, and 12 in the chain-test file, 1.2 MB
    * - Run time
-     - 76 s for generation and grade
+     - 218 s for generation and grade, 4 threads
 
 The fault coverage misses the target of 90.0%. The untestable classes
 alone take 12.2% of the sample, so no pattern set can pass 87.8% on this
@@ -370,8 +380,8 @@ masks (288), which the 1.4 netlist opens to capture.
 
 .. code-block:: text
 
-   scan grade: FAIL, fault coverage 85.97% (85.49 to 86.45) of 20000 sampled faults, test coverage 97.95%, target 90.0%, 897 patterns, on build/release13/final.v in 76 s
-   scan capture: PASS, 8 patterns (capture, cs_reset, reset) of build/patterns/hcs_chip.patterns applied serially through 8 chains, 95848 bits compared, on build/release13/final.v in 18 s
+   scan grade: FAIL, fault coverage 87.68% (87.22 to 88.13) of 20000 sampled faults, test coverage 99.89%, target 90.0%, 957 patterns, on build/release13/final.v in 218 s
+   scan capture: PASS, 8 patterns (capture, cs_reset, reset) of build/patterns/hcs_chip.patterns applied serially through 8 chains, 95848 bits compared, on build/release13/final.v in 8 s
    scan capture: PASS, 4 patterns (shift) of build/patterns/hcs_chip_chain.patterns applied serially through 8 chains, 48884 bits compared, on build/release13/final.v in 5 s
 
 The grade rose in these steps on the same netlist and sample.
@@ -391,9 +401,17 @@ The grade rose in these steps on the same netlist and sample.
        blocks, then reverse compaction
      - 842
      - 85.06%
-   * - Both phases run until 16 blocks yield nothing (the default)
+   * - Both phases run until 16 blocks yield nothing
      - 897
      - 85.97%
+   * - Solver top-up of the 360 faults left: 341 patterns found, each
+       detecting its fault in the simulator, 18 faults without a pattern
+     - 957
+     - 87.68%
+
+The serial test also passed on the last six captures of the scan file,
+which come from the solver, renumbered into a file of their own (71,406
+bits compared).
 
 Self-checks
 ~~~~~~~~~~~
@@ -410,11 +428,12 @@ Each check was seen to fail once on a bad input:
   of one flop (chain 0, position 100) is tied to 1: captures 0, 1, 2, 3
   and 5, which expect a 0 there, read it wrong.
 * Pin A of a NAND gate was tied high in copies of the routed netlist. The
-  fault simulator, grading the scan file against each copy, put the first
-  wrong expected value at capture 3 for ``_44630_``, at capture 5 for
-  ``_39242_`` and at capture 117 for ``_35134_``. The serial test of the
-  first eight patterns failed in pattern 3 alone, in pattern 5 alone, and
-  passed, in that order.
+  fault simulator, grading the scan file against each copy, found the
+  expected values of captures 3 and 5 wrong among the first eight patterns
+  for ``_44630_``, and put the first wrong one at capture 10 for
+  ``_39242_`` and at capture 86 for ``_35134_``. The serial test of the
+  first eight patterns failed in patterns 3 and 5 for the first copy and
+  passed on the other two.
 
 The fault simulator and the serial test share no model, so these runs
 also compare the hand-written cell models with the kit's.

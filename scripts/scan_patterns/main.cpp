@@ -10,13 +10,14 @@
 #include <thread>
 
 #include "classify.h"
+#include "topup.h"
 #include "sim.h"
 
 namespace {
 
 // OPTIONS
 struct Options {
-  std::string netlist, chains, order, patterns, chain_patterns, report, explain;
+  std::string netlist, chains, order, patterns, chain_patterns, report, explain, solver;
   std::vector<std::string> liberty;
   bool generate = false;
   uint64_t seed = 1;
@@ -24,6 +25,7 @@ struct Options {
   int threads = 4;
   int capture_limit = 0;     // 0: no limit
   int budget_s = 420;
+  int topup_s = 180;         // seconds of solver calls
   int window = 16;           // blocks over which the yield of new detections is judged
   int least_yield = 1;       // detections in a window below which a phase ends
   int max_blocks = 4000;
@@ -63,6 +65,8 @@ Options parse_options(int argc, char **argv) {
     else if (name == "--target") options.target = std::stod(value());
     else if (name == "--explain") options.explain = value();
     else if (name == "--least-yield") options.least_yield = std::stoi(value());
+    else if (name == "--solver") options.solver = value();
+    else if (name == "--topup-s") options.topup_s = std::stoi(value());
     else usage("unknown option " + name);
   }
   if (options.netlist.empty() || options.liberty.empty() || options.chains.empty() || options.order.empty() ||
@@ -617,6 +621,35 @@ int main(int argc, char **argv) {
             yields.clear();
           }
         }
+      }
+
+      // TOP-UP
+      // Faults that random and weighted loads left, and that no class proves untestable, each
+      // get a pattern from the solver; a pattern counts only if the simulator detects with it.
+      if (grading && !options.solver.empty() && !remaining.empty()) {
+        std::vector<int> targets;
+        for (int f : remaining)
+          if (untestable_class(design, analysis, list.faults[f]).empty()) targets.push_back(f);
+        auto held = holds;
+        held.push_back({"scan_en", 0});
+        held.push_back({"clk_core", 0});
+        std::string work = options.patterns.find('/') == std::string::npos
+                               ? "."
+                               : options.patterns.substr(0, options.patterns.rfind('/'));
+        TopUpCount count;
+        auto extra = top_up(design, simulator, setup.inputs, held, list.faults, targets, options.solver, work,
+                            options.threads, options.topup_s, options.seed, count);
+        int found = 0;
+        for (size_t begin = 0; begin < extra.size(); begin += 64) {
+          std::vector<Pattern> candidates(extra.begin() + begin, extra.begin() + std::min(extra.size(), begin + 64));
+          found += grade_block(candidates, kept_capture, 0);
+        }
+        found_total += found;
+        std::printf("generate: top-up of %zu faults: %d asked, %d satisfiable, %d unsatisfiable, %d unknown, "
+                    "%d outside the solver's model (%d on a clock or reset net, %d too large); %d faults detected "
+                    "by its patterns (%.0f s)\n",
+                    targets.size(), count.asked, count.satisfied, count.unsatisfied, count.unknown, count.skipped,
+                    count.in_event_cone, count.too_large, found, seconds_since(start));
       }
 
       // REVERSE COMPACTION

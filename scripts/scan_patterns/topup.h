@@ -1,0 +1,18 @@
+#pragma once
+
+#include "sim.h"
+
+struct TopUpCount {
+  int asked = 0, satisfied = 0, unsatisfied = 0, unknown = 0, skipped = 0;
+  int in_event_cone = 0, too_large = 0;
+};
+
+// One capture pattern a fault from a solver's model of the fault's cone in phase Q, with the
+// rest of the load and inputs random. The solver sees the same three-valued logic as the
+// simulator but assumes every flop is clocked, so each pattern is fault-simulated before it
+// counts.
+std::vector<Pattern> top_up(const Design &design, const Simulator &simulator,
+                            const std::vector<std::string> &inputs,
+                            const std::vector<std::pair<std::string, int>> &held, const std::vector<Fault> &faults,
+                            const std::vector<int> &targets, const std::string &solver, const std::string &work,
+                            int threads, double seconds, uint64_t seed, TopUpCount &count);
