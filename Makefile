@@ -282,14 +282,17 @@ early: $(LAYOUT_DIR)/2_place.odb
 
 # The whole run on the layout, followed by the checks that it does not make, on the chip as built:
 # scan shift and BIST run on the final netlist, after the tree, hold cells, repair and the finish
-# stage's repair, and the clock tree report holds the core clock to its skew budget. The hand-off
+# stage's repair, and the clock tree report holds the core clock to its skew budget. The scan
+# patterns and their fault grade are made on the final netlist, and some of them are applied to it
+# and to the RTL. The hand-off
 # views, the timing reports per mode and the pad map come from the same layout, the finish stage's
 # slack is set beside sign-off's, and the run's power is split by unit. Each runs even when an
 # earlier one fails. An own check whose target is listed as open in tb/pending (own:TARGET) is
 # printed as open and does not fail the run, as sign-off treats its own open items.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OWN_TARGETS := scan-shift-final four-state bist-final floorplan-check sram-slack layout-checks \
-  clock-tree-report finish-vs-signoff scan-enable-timing shift-power equivalence-release
+  clock-tree-report finish-vs-signoff scan-enable-timing shift-power equivalence-release scan-grade \
+  scan-capture-final scan-capture-rtl
 HANDOFF_TARGETS := handoff timing-reports timing-excerpt pad-map power-units liberty-top
 SIGNOFF_FLAGS ?=
 
@@ -310,7 +313,8 @@ signoff: all
 ci-flow: place
 
 # Each CI step runs even when an earlier one fails, and the last line counts them.
-CI_TARGETS := ci-flow equivalence bench early floorplan-check scan-shift four-state bist-netlist
+CI_TARGETS := ci-flow equivalence bench early floorplan-check scan-shift scan-capture scan-capture-rtl-ci \
+  four-state bist-netlist
 
 ci:
 	@passed=0; failed=0; \
