@@ -2,11 +2,13 @@
 # A site is kept for registers within 190 um (Manhattan), 10 um inside the 200 um bound, so that
 # repair and the final legalization can still move a register a little.
 set spare_reach 190.0
+# Thirteen cells a cluster: the twelve gates that one link's change of release 1.2 took, and a
+# register. An inverter drives a long wire in place of a buffer (4.3 against 2.2 kohm at the slow
+# corner), and a mux2 with an inverter makes an exclusive OR.
 set spare_mix {
   sg13g2_inv_1    2
-  sg13g2_buf_2    1
   sg13g2_nand2_1  2
-  sg13g2_nor2_1   2
+  sg13g2_nor2_1   1
   sg13g2_nand3_1  1
   sg13g2_nor3_1   1
   sg13g2_nand4_1  1
@@ -14,7 +16,6 @@ set spare_mix {
   sg13g2_a21oi_1  1
   sg13g2_o21ai_1  1
   sg13g2_mux2_1   1
-  sg13g2_xor2_1   1
   sg13g2_dfrbp_1  1
 }
 set spare_tie_low {sg13g2_tielo L_LO}

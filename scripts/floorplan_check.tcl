@@ -427,10 +427,11 @@ verdict [expr {[llength $lengths] == $chain_count && $spread >= 0 && $spread <= 
 # A cluster's cells are named spare_<cluster>_<master without sg13g2_>_<index>, its ties
 # spare_<cluster>_tielo_0 and spare_<cluster>_tiehi_0 on the nets spare_<cluster>_low and _high.
 set spare_mix {
-  inv_1 2 buf_2 1 nand2_1 2 nor2_1 2 nand3_1 1 nor3_1 1 nand4_1 1 nor4_1 1
-  a21oi_1 1 o21ai_1 1 mux2_1 1 xor2_1 1 dfrbp_1 1 tielo 1 tiehi 1
+  inv_1 2 nand2_1 2 nor2_1 1 nand3_1 1 nor3_1 1 nand4_1 1 nor4_1 1
+  a21oi_1 1 o21ai_1 1 mux2_1 1 dfrbp_1 1 tielo 1 tiehi 1
 }
 set spare_distance 200.0
+set spare_share_range {1.0 2.0}
 set register_patterns {sg13g2_*df* sg13g2_dlh* sg13g2_dll*}
 
 set clusters [dict create]
@@ -506,6 +507,12 @@ foreach cluster [lsort [dict keys $clusters]] {
 }
 set cluster_count [dict size $clusters]
 set short_clusters [lsort -unique $short_clusters]
+verdict [expr {$cluster_count > 0 && [llength $misnamed] == 0}] \
+  "spares: $spare_count cells and $tie_count tie cells in $cluster_count clusters (misnamed: [lrange $misnamed 0 4])"
+
+# SPARE SHARE
+# Spares without their ties, over every other standard cell but fill, decap, tie cells and antenna
+# diodes. The kit has no tap cells. Clock gates, scan flops, lockup latches and repair buffers count.
 set other_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -514,10 +521,11 @@ foreach inst [$block getInsts] {
     incr other_cells
   }
 }
-verdict [expr {$cluster_count > 0 && [llength $misnamed] == 0}] \
-  [format "spares: %d cells and %d tie cells in %d clusters, %.2f%% of %d other cells without ties (misnamed: %s)" \
-    $spare_count $tie_count $cluster_count [expr {100.0 * $spare_count / max($other_cells, 1)}] $other_cells \
-    [lrange $misnamed 0 4]]
+lassign $spare_share_range share_low share_high
+set share [expr {$other_cells > 0 ? 100.0 * $spare_count / $other_cells : -1.0}]
+verdict [expr {$other_cells > 0 && $share >= $share_low && $share <= $share_high}] \
+  [format "spares: %d cells are %.2f%% of %d other cells (%.0f to %.0f%% allowed)" $spare_count $share $other_cells \
+    $share_low $share_high]
 verdict [expr {$cluster_count > 0 && [llength $short_clusters] == 0}] \
   "spares: every cluster holds the whole mix ([llength $short_clusters] do not: [lrange $short_clusters 0 4])"
 verdict [expr {$cluster_count > 0 && [llength $bad_ties] == 0}] \
