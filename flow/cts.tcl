@@ -29,6 +29,8 @@ set_routing_layers -signal $routing_layers
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree too, so no leaf buffer drives more sinks. Options
 # that only one router knows, such as a bound on skew, come from CLOCK_TREE_OPTIONS.
+lassign $clock_wire_estimate resistance capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}[setting CLOCK_TREE_OPTIONS {}]

@@ -256,6 +256,13 @@ set clock_root_buffer sg13g2_buf_16
 # The core clock's skew budget at the slow corner (Implementation plan, section "Power and area").
 set skew_budget_clock core_clk
 set skew_budget_ns 0.40
+# The tree is built and balanced on clock wires of 0.631 ohm (the platform's Metal4) and 0.130 fF per
+# um. On the 1.3 layout these put the core clock's arrivals within 10 ps of the extraction on the
+# mean and 25 ps for one standard deviation. The platform's clock line (2.49 ohm, 0.145 fF), which
+# the other stages keep, was 57 ps off there. It makes long wires slow, so the tree gave its long
+# trunks too little delay and their registers (by the east pads) came out of extraction 0.42 ns
+# ahead of the run former's.
+set clock_wire_estimate {6.31424E-04 1.30E-04}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
