@@ -241,8 +241,10 @@ is given to a solver (``SCAN_SOLVER``, z3 by default, for at most
 before a capture, in the same three-valued logic as the simulator, over
 the loads and inputs that the cone reads, and it asks for a binary
 difference at a strobed output or at the value that a reached flop takes.
-It assumes that every flop is clocked, so each pattern from it, with its
-other bits random, is fault-simulated like any other before it counts.
+A reached flop behind clock gates keeps its load unless every gate's GATE
+or SCE is 1, but the clock tree itself and the other events are not in the
+formula, so each pattern from it, with its other bits random, is
+fault-simulated like any other before it counts.
 
 A pattern is kept only if it is the first to detect a fault, and the kept
 captures are then simulated again from the last to the first, after the
@@ -366,10 +368,10 @@ every clock gate's SCE is driven from ``test_mode``.
    * - Test coverage
      - 99.89% (95% interval 99.83% to 99.93%)
    * - Patterns
-     - 945 in the scan file (943 captures, one reset, one chip-select
-       reset), 24.2 MB, and 12 in the chain-test file, 1.2 MB
+     - 940 in the scan file (938 captures, one reset, one chip-select
+       reset), 24.0 MB, and 12 in the chain-test file, 1.2 MB
    * - Run time
-     - 218 s for generation and grade, 4 threads
+     - 206 s for generation and grade, 4 threads
 
 The fault coverage misses the target of 90.0%. The untestable classes
 alone take 12.2% of the sample, so no pattern set can pass 87.8% on this
@@ -380,9 +382,9 @@ masks (288), which the 1.4 netlist opens to capture.
 
 .. code-block:: text
 
-   scan grade: FAIL, fault coverage 87.68% (87.22 to 88.13) of 20000 sampled faults, test coverage 99.89%, target 90.0%, 957 patterns, on build/release13/final.v in 218 s
-   scan capture: PASS, 8 patterns (capture, cs_reset, reset) of build/patterns/hcs_chip.patterns applied serially through 8 chains, 95848 bits compared, on build/release13/final.v in 8 s
-   scan capture: PASS, 4 patterns (shift) of build/patterns/hcs_chip_chain.patterns applied serially through 8 chains, 48884 bits compared, on build/release13/final.v in 5 s
+   scan grade: FAIL, fault coverage 87.68% (87.22 to 88.13) of 20000 sampled faults, test coverage 99.89%, target 90.0%, 952 patterns, on build/release13/final.v in 206 s
+   scan capture: PASS, 8 patterns (capture, cs_reset, reset) of build/patterns/hcs_chip.patterns applied serially through 8 chains, 95848 bits compared, on build/release13/final.v in 9 s
+   scan capture: PASS, 4 patterns (shift) of build/patterns/hcs_chip_chain.patterns applied serially through 8 chains, 48884 bits compared, on build/release13/final.v in 6 s
 
 The grade rose in these steps on the same netlist and sample.
 
@@ -406,7 +408,7 @@ The grade rose in these steps on the same netlist and sample.
      - 85.97%
    * - Solver top-up of the 360 faults left: 341 patterns found, each
        detecting its fault in the simulator, 18 faults without a pattern
-     - 957
+     - 952
      - 87.68%
 
 The serial test also passed on the last six captures of the scan file,
@@ -425,15 +427,15 @@ Each check was seen to fail once on a bad input:
   flipped (pattern 0, chain 3, position 700): 1 of 95,848 bits wrong, at
   unload cycle 825 as the position gives.
 * The serial test fails on a copy of the routed netlist in which the D pin
-  of one flop (chain 0, position 100) is tied to 1: captures 0, 1, 2, 3
+  of one flop (chain 0, position 100) is tied to 1: captures 0, 1, 2, 4
   and 5, which expect a 0 there, read it wrong.
 * Pin A of a NAND gate was tied high in copies of the routed netlist. The
   fault simulator, grading the scan file against each copy, found the
-  expected values of captures 3 and 5 wrong among the first eight patterns
-  for ``_44630_``, and put the first wrong one at capture 10 for
-  ``_39242_`` and at capture 86 for ``_35134_``. The serial test of the
-  first eight patterns failed in patterns 3 and 5 for the first copy and
-  passed on the other two.
+  expected values of captures 2 and 5 wrong among the first eight patterns
+  for ``_44630_``, of capture 4 alone for ``_39242_``, and put the first
+  wrong one at capture 88 for ``_35134_``. The serial test of the first
+  eight patterns failed in patterns 2 and 5 on the first copy, in pattern 4
+  alone on the second, and passed on the third.
 
 The fault simulator and the serial test share no model, so these runs
 also compare the hand-written cell models with the kit's.

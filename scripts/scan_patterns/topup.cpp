@@ -79,6 +79,31 @@ Pair cell_formula(const Design &design, int gate, int output, const std::vector<
   }
 }
 
+// The clock gates between clk_core and a flop, following the input that the clock reaches.
+std::vector<int> clock_gates(const Design &design, int flop) {
+  std::vector<int> gates;
+  int net = design.gates[flop].in[3];
+  for (int depth = 0; net >= 0 && depth < 200; depth++) {
+    int driver = design.nets[net].driver;
+    if (driver < 0) break;
+    const CellType &type = design.type_of(driver);
+    if (type.kind == Kind::ClockGate) {
+      gates.push_back(driver);
+      net = design.gates[driver].in[0];
+      continue;
+    }
+    if (!combinational(type.kind)) break;
+    int next = -1;
+    for (int in : design.gates[driver].in)
+      if (in >= 0 && design.nets[in].cone) {
+        next = in;
+        break;
+      }
+    net = next;
+  }
+  return gates;
+}
+
 struct Job {
   std::string text;
   int reason = 0;  // 1: event cone, 2: too large
@@ -94,8 +119,9 @@ Job build(const Design &design, const Simulator &simulator, const std::vector<st
   bool flop_site = site_kind == Kind::ScanFlop;
   const std::string &pin_name = fault.output ? design.type_of(fault.gate).outputs[fault.pin]
                                              : design.type_of(fault.gate).inputs[fault.pin];
-  if (site.cone) job.reason = 1;
-  if (site.cone || (site_kind != Kind::ScanFlop && !combinational(site_kind)) ||
+  bool gate_enable = site_kind == Kind::ClockGate && !fault.output && fault.pin > 0;
+  if (site.cone && !gate_enable) job.reason = 1;
+  if ((site.cone && !gate_enable) || (site_kind != Kind::ScanFlop && !combinational(site_kind)) ||
       (flop_site && (pin_name == "CLK" || pin_name == "RESET_B"))) {
     job.skipped = true;
     return job;
@@ -120,7 +146,7 @@ Job build(const Design &design, const Simulator &simulator, const std::vector<st
       Kind kind = design.type_of(load.first).kind;
       if (kind == Kind::ScanFlop) {
         const std::string &name = design.type_of(load.first).inputs[load.second];
-        if (name == "D" || name == "SCD" || name == "SCE") observed_flops.push_back(load.first);
+        if (name == "D" || name == "SCD" || name == "SCE" || name == "CLK") observed_flops.push_back(load.first);
       } else if (combinational(kind)) {
         for (int out : design.gates[load.first].out)
           if (out >= 0 && !forward[out]) forward[out] = 1, stack.push_back(out);
@@ -140,8 +166,15 @@ Job build(const Design &design, const Simulator &simulator, const std::vector<st
   auto need = [&](int net) {
     if (net >= 0 && !needed[net]) needed[net] = 1, stack.push_back(net);
   };
-  for (int flop : observed_flops)
+  std::map<int, std::vector<int>> gates_of;
+  for (int flop : observed_flops) {
     for (int p = 0; p < 3; p++) need(design.gates[flop].in[p]);
+    if (design.gates[flop].out[0] < 0) continue;
+    gates_of[flop] = clock_gates(design, flop);
+    if (gates_of[flop].empty()) continue;
+    need(design.gates[flop].out[0]);
+    for (int gate : gates_of[flop]) need(design.gates[gate].in[1]), need(design.gates[gate].in[2]);
+  }
   for (int net : observed_ports) need(net);
   if (!flop_site)
     for (int net : site.in) need(net);
@@ -225,6 +258,23 @@ Job build(const Design &design, const Simulator &simulator, const std::vector<st
     return "(or (and " + a.zero + " " + b.one + ") (and " + a.one + " " + b.zero + "))";
   };
   for (int net : observed_ports) terms.push_back(differ(good(net), faulty(net)));
+  // A flop behind clock gates takes its data only where every gate's GATE or SCE is 1 before
+  // the edge, and keeps its load elsewhere.
+  auto enable = [&](int flop, bool with_fault) {
+    std::vector<std::string> zero, one;
+    for (int gate : gates_of[flop]) {
+      Pair pins[2];
+      for (int p = 1; p < 3; p++) {
+        int net = design.gates[gate].in[p];
+        pins[p - 1] = with_fault && gate == fault.gate && !fault.output && fault.pin == p
+                          ? forced
+                          : (with_fault ? faulty(net) : good(net));
+      }
+      zero.push_back("(and " + pins[0].zero + " " + pins[1].zero + ")");
+      one.push_back("(or " + pins[0].one + " " + pins[1].one + ")");
+    }
+    return Pair{all(zero, "or"), all(one, "and")};
+  };
   for (int flop : observed_flops) {
     const Gate &gate = design.gates[flop];
     Pair good_value = mux(good(gate.in[2]), good(gate.in[0]), good(gate.in[1]));
@@ -236,6 +286,11 @@ Job build(const Design &design, const Simulator &simulator, const std::vector<st
       for (int p = 0; p < 3; p++)
         pins[p] = flop == fault.gate && !fault.output && fault.pin == p ? forced : faulty(gate.in[p]);
       faulty_value = mux(pins[2], pins[0], pins[1]);
+    }
+    if (!gates_of[flop].empty()) {
+      Pair old = good(gate.out[0]);
+      good_value = mux(enable(flop, false), old, good_value);
+      if (!(flop == fault.gate && fault.output)) faulty_value = mux(enable(flop, true), old, faulty_value);
     }
     terms.push_back(differ(good_value, faulty_value));
   }
