@@ -440,8 +440,10 @@ later functional change can go in through the metal layers alone. A
 typical change in this design gates an event or a count, or decodes an
 address or a register field: AND and NOR trees up to four inputs wide, a
 select, an inverted or rebuffered copy of a signal, and now and then one
-new register. Each cluster therefore holds 16 cells, with one low and one
-high tie cell of its own:
+new register. From release 1.4 each cluster holds 13 cells, the twelve
+gates that one link's change of release 1.2 took and a register, with one
+low and one high tie cell of its own (release 1.2 and 1.3 had 16, with a
+buffer, a second NOR2 and an exclusive OR):
 
 .. list-table::
    :header-rows: 1
@@ -451,12 +453,12 @@ high tie cell of its own:
      - Use in a change
    * - ``sg13g2_inv_1``
      - 2
-     - inverted enables and polarities
-   * - ``sg13g2_buf_2``
+     - inverted enables and polarities, and a long wire from a weak output
+   * - ``sg13g2_nand2_1``
+     - 2
+     - gating one event by another
+   * - ``sg13g2_nor2_1``
      - 1
-     - a long new wire, or a fanout split
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 2 each
      - gating one event by another
    * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nand4_1``,
        ``sg13g2_nor4_1``
@@ -467,10 +469,8 @@ high tie cell of its own:
      - an enable folded into an existing term
    * - ``sg13g2_mux2_1``
      - 1
-     - a select, or a hold path for a register
-   * - ``sg13g2_xor2_1``
-     - 1
-     - a compare or a toggle
+     - a select, a hold path for a register, or with an inverter an
+       exclusive OR
    * - ``sg13g2_dfrbp_1``
      - 1
      - a new register with reset
@@ -478,7 +478,7 @@ high tie cell of its own:
      - 1 each
      - the cluster's tied inputs
 
-A cluster is 207 um2, in three rows of about 20 um.
+A cluster is 176 um2 (207 um2 with the mix of 1.2 and 1.3).
 
 Count
 ~~~~~
@@ -486,7 +486,11 @@ Count
 The final DEF of release 1.1 (``26341cc``) holds 62,340 standard cells
 besides 11,940 tie cells, 1,444 antenna diodes and the fill, where synthesis
 gave 51,451 cells. We aim for 1 to 2% of those 62,340 cells, which is 39 to
-77 clusters.
+77 clusters. Release 1.3's core was smaller and needed 68 clusters of 16 for
+the reach below, 2.37% of the other cells. With 13 cells a cluster the share
+stays under 2% up to 70 clusters, and the floorplan check fails a share
+outside 1 to 2%, counted as spares without their ties over every other
+standard cell but fill, ties and antenna diodes.
 
 Distance
 ~~~~~~~~
@@ -505,8 +509,8 @@ RC adds 7 ps. A change through one spare adds at most two such wires, from
 the tapped net to the spare and from the spare to the register, about
 0.5 ns or 6% of the 8.316 ns period. The weakest outputs of the mix (the
 three- and four-input NOR gates rise through up to 18.5 kohm) take 0.64 ns
-into 200 um, so a long wire goes through the cluster's ``sg13g2_buf_2``
-(2.2 kohm, 0.08 ns). A change on a path with less slack than its new
+into 200 um, so a long wire goes through one of the cluster's inverters
+(4.3 kohm, 0.15 ns). A change on a path with less slack than its new
 wires cost must be timed before it is accepted.
 
 Sites and exclusions
@@ -586,8 +590,8 @@ timing repair with the spare buffers.
 
 A change of S spares in C clusters rewires at most S new output nets, the
 existing nets that its inputs tap, and the tie-low net of each cluster it
-uses. The mix has 39 inputs over its 16 cells, under 2.5 a spare, so the change
-touches at most S + 2.5 S + C nets. For S = 79 and C = 11 that is 288.
+uses. The mix has 34 inputs over its 13 cells, 2.6 a spare, so the change
+touches at most S + 2.6 S + C nets. For S = 79 and C = 11 that is 295.
 The detailed router may also move the wires of a few nets next to them,
 so the ECO's sign-off configuration bounds ``nets_rerouted`` at 300.
 
@@ -828,7 +832,12 @@ flow now deals with each:
   SRAM channels up to 0.5 ns later than that (0.315 ns of spread after the
   tree, 0.602 ns on the finished layout). Clock wires are now estimated
   from the flow platform's correlation with the extractor, as signal wires
-  already were.
+  already were. That line (2.49 ohm and 0.145 fF per um) still made long
+  trunks slow, and their registers by the east pads came out of extraction
+  up to 0.5 ns ahead of the run former's. From release 1.4 the tree stage
+  builds and balances the tree on 0.631 ohm (the platform's Metal4) and
+  0.130 fF per um, which put the 1.3 layout's extracted core clock arrivals
+  within 10 ps on the mean and 25 ps for one standard deviation.
 * Each macro's BIST fail register sat with the BIST controller, while the
   compare logic sat with the macro's capture registers in the channel and
   the ``BIST_INVERT`` bits in the register file, so release 1.2's worst
