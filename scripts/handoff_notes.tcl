@@ -109,14 +109,18 @@ What the models cover:
 - pulse width, period and clock tree delay at clk_core, clk_link and spi_sclk, and pin capacitances.
 
 What they leave out:
-- the modes shift and bist. scan_en and test_mode are held low in func, so they have no arc, and
-  the scan chains and the memory BIST do not appear,
+- the modes shift, capture and bist. scan_en and test_mode are held low in func, so they have no
+  arc, and the scan chains, the capture cycle and the memory BIST do not appear,
 - every path inside the chip, the SRAMs and the bounded crossings between the clocks,
 - exceptions with -to or -through, which the model writer drops (its warning says the model may be
   too tight): the hold multicycle on the output bus and the bound and hold false path on out_busy.
   The output arcs stand as plain clock-to-output delays,
 - rst_n is bounded by set_max_delay with hold cut in the constraints. The model gives it setup
-  checks alone, against each clock, which is not a synchronous requirement on the board,
+  checks alone, against each clock, which is not a synchronous requirement on the board. Those
+  checks are net of the clock's insertion delay, which the bound ignores, so a top timed with the
+  model reads rst_n's slack up to 1.4 ns better than the flat chip does (make liberty-top),
+- out_busy's bound of one core period ignores clock latency, and the model's arc holds it, so a top
+  reads out_busy up to 2.7 ns worse than the flat chip does,
 - the board's driving cell, input and output delays, and power, leakage and noise.
 The constraints' 5% derates and clock uncertainties were loaded while the models were written. How
 the writer folds them into the arcs was not examined."
