@@ -7,7 +7,7 @@ import sys
 import textwrap
 from decimal import Decimal, InvalidOperation, ROUND_HALF_UP
 
-MODES = ("func", "shift", "bist")
+MODES = ("func", "shift", "bist", "capture")
 CHECKS = (("setup", "slow"), ("hold", "slow"), ("setup", "fast"), ("hold", "fast"))
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SCENES_HEADER = ["scene", "worst_setup_ns", "worst_hold_ns"]
