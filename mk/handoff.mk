@@ -3,7 +3,7 @@
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift bist
+HANDOFF_MODES := func shift bist capture
 
 LIBERTY_TYP ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \

@@ -15,12 +15,14 @@ set explained_endpoints {
   func {out_clk {the forwarded clock's own port, on which the generated clock out_clk is defined and against which the output bus is timed}}
   bist {out_clk {the forwarded clock's own port, on which the generated clock out_clk is defined and against which the output bus is timed}}
   shift {}
+  capture {}
 }
 # Interface pins that a mode leaves without a timed path on purpose.
 set explained_ports {
   func {}
   bist {}
   shift {spi_sclk {test_mode holds the SPI clock mux on clk_core and the constraints disable its spi_sclk input, so the pin reaches no timed path in scan shift}}
+  capture {spi_sclk {test_mode holds the SPI clock mux on clk_core and the constraints disable its spi_sclk input, so the pin reaches no timed path in capture}}
 }
 set interfaces {
   {link inputs} {link*_data[*] link*_strobe}
