@@ -18,6 +18,27 @@ extraction. Releases 1.2 (``211aa89``) and 1.1 (``26341cc``) stand on the
 larger die of 3,055 um; release 1.0 (``8724f0e``) was signed off on
 revision 0.1.3, the flow platform's copy.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the function, pins, die and pad ring of release 1.3 and
+adds a scan capture cycle for production test. The 536 clock gates take
+``scan_en`` on their test enable in place of ``test_mode``, so that a
+capture leaves each gate to its functional enable. The equivalence checker
+proves the 1.4 netlist equal to the 1.3 RTL with ``test_mode`` and
+``scan_en`` low (``make equivalence-release``), so nothing changes in
+functional use. A fourth timing mode, ``capture``, times the capture cycle
+at the scan period of 40 ns, and the hand-off holds stuck-at patterns with
+their expected responses and format (``build/handoff/patterns``, note
+Himlung-HCS scan patterns), applied as the test note says (Himlung-HCS
+test modes, section Tester sequence).
+
+The spare clusters hold 13 cells in place of 16, and the clock tree is
+balanced on a closer estimate of its wires, so the layout differs from
+1.3's inside the core. The hand-off LEF's pins now carry antenna areas,
+taken from the pad cells on each pin's net, and the hand-off timing models
+have been timed in a test top against the flat chip (``make liberty-top``).
+
 Release 1.3
 -----------
 
@@ -32,7 +53,8 @@ the registers changes. A board laid out for 1.2 needs the new pad pitch and
 die size.
 
 The base holds clusters of 16 spare cells across the core, every register
-within 200 um of one (Himlung-HCS plan, section Spare cells).
+within 200 um of one (Himlung-HCS plan, section Spare cells); release 1.4
+has 13 a cluster.
 
 Die, core and seal ring
 -----------------------
@@ -354,10 +376,12 @@ Asynchronous pins:
      - at most one core period from the pin to every load, with no hold
        check, since its release is left to the reset synchronizers
    * - ``test_mode``, ``scan_en``
-     - held low by case analysis in func and bist, high in shift
+     - held low by case analysis in func and bist, high in shift, and
+       ``test_mode`` high with ``scan_en`` low in capture
 
-The tester's budgets for scan shift are given in the test note
-(Himlung-HCS test modes, section Shift timing).
+The tester's budgets and waveform for scan shift and capture are given in
+the test note (Himlung-HCS test modes, sections Shift timing and Tester
+sequence).
 
 What was run and what was not
 -----------------------------

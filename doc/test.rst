@@ -1,8 +1,10 @@
 Himlung-HCS test modes
 ======================
 
-Himlung-HCS has two test features. Scan puts every one of its 12,195
-flip-flops on eight chains that shift at 25 MHz on ``clk_core``. The memory
+Himlung-HCS has two test features. Scan puts every one of its 12,205
+flip-flops on eight chains that shift at 25 MHz on ``clk_core``, and from
+release 1.4 a capture cycle at the same period with stuck-at patterns
+graded on the routed netlist. The memory
 BIST runs March C- on all ten 512x32 SRAMs in parallel at the core clock
 and is started and read over SPI in functional mode. The pins and
 registers are specified in the interface document (Himlung-HCS interface,
@@ -22,11 +24,11 @@ high the chip changes as follows.
   ``rst_n`` straight to the registers, so the tester resets every register
   at once and asynchronously. ``rst_n`` must be held high while shifting
   and capturing.
-* The 536 clock gates (``sg13g2_slgcp_1``, from release 1.3) take
-  ``test_mode`` on their test enable, so every gated clock runs. Their
-  functional enables are therefore not observed by scan: a fault that holds
-  a gate's enable low, so that its bank can never load, passes shift and
-  would pass any capture pattern. The functional tests cover those enables.
+* The 536 clock gates (``sg13g2_slgcp_1``) take ``scan_en`` on their test
+  enable from release 1.4, so every gated clock runs in shift, and in a
+  capture each gate follows its functional enable, which the capture
+  patterns observe. In release 1.3 they took ``test_mode``, and no scan
+  test observed their enables.
 * The memory enables of both ports and both BIST ports of every SRAM are
   held low, so scan never writes or reads an array.
 * ``out_data[7:0]`` carry the eight chain outputs through the output muxes
@@ -109,9 +111,8 @@ built with it, and a chain passes between them without a latch. No chain
 ends on the first stage of a synchronizer, nor enters a lockup latch from
 one.
 
-The stitch report of the clean rebuild whose flow inputs are those of
-commit ``2797e7e`` (``reports/scan_chains.txt`` of ``make place``) lists
-these chains:
+The stitch report of release 1.4 (``reports/scan_chains.txt`` of ``make
+place`` on ``2d1cd10``) lists these chains:
 
 .. list-table::
    :header-rows: 1
@@ -124,52 +125,52 @@ these chains:
    * - 0
      - ``link0_data[0]``
      - ``out_data[0]``
-     - 1,525
+     - 1,526
      - 0
    * - 1
      - ``link1_data[0]``
      - ``out_data[1]``
-     - 1,524
+     - 1,525
      - 0
    * - 2
      - ``link2_data[0]``
      - ``out_data[2]``
-     - 1,524
+     - 1,526
      - 0
    * - 3
      - ``link3_data[0]``
      - ``out_data[3]``
-     - 1,524
+     - 1,526
      - 0
    * - 4
      - ``link4_data[0]``
      - ``out_data[4]``
-     - 1,524
+     - 1,525
      - 1
    * - 5
      - ``link5_data[0]``
      - ``out_data[5]``
-     - 1,524
+     - 1,525
      - 1
    * - 6
      - ``link0_data[1]``
      - ``out_data[6]``
-     - 1,525
+     - 1,526
      - 0
    * - 7
      - ``link1_data[1]``
      - ``out_data[7]``
-     - 1,525
+     - 1,526
      - 0
 
-That is 12,195 flops and two lockup latches. The latch of chain 4 stands
-after flop 1,442, where the chain leaves the link tree
-(``u_core.gen_link[2].u_link_rx.strobe_q``) for the SPI tree
-(``u_core.u_spi_slave.request_data[21]``). The latch of chain 5 stands
-after flop 911, where it leaves the link tree for the core tree. A latch
-adds no shift cycle, so a bit that enters chain k before a rising edge of
-``clk_core`` leaves on ``out_data[k]`` after exactly as many edges as the
-chain has flops.
+That is 12,205 flops and two lockup latches. The latch of chain 4 stands
+after flop 910, where the chain leaves the link tree
+(``u_core.gen_link[0].u_link_rx.nibbles[2]``) for the core tree
+(``u_core.gen_bank[0].u_frame_bank.read_address_q[8]``). The latch of chain
+5 stands after flop 1,443, where it leaves the link tree for the SPI tree
+(``u_core.u_spi_slave.request_data[19]``). A latch adds no shift cycle, so
+a bit that enters chain k before a rising edge of ``clk_core`` leaves on
+``out_data[k]`` after exactly as many edges as the chain has flops.
 
 Shift timing
 ~~~~~~~~~~~~
@@ -201,52 +202,195 @@ tester is given the budgets of the board.
      - none
      - static
 
-Sign-off holds the same port budgets for shift in its own configuration.
-The whole sign-off run on the clean rebuild of commit ``2797e7e`` (run
-record Sign-off closure on a clean rebuild) met shift with 17.544 ns of
-register-to-register setup slack and 5.239 ns on the recovery of ``rst_n``
-at the slow corner and 0.352 ns and 0.117 ns of hold slack at the slow
-and fast corners. The hold figure at the fast corner was the worst hold of
-every mode.
+Sign-off holds the same port budgets for shift and capture in its own
+configuration. The sign-off run of release 1.4 (run record Release 1.4)
+met shift with +4.390 ns at the slow corner on the bound of ``rst_n``, the
+worst setup of the mode, and +0.306 ns and +0.092 ns of hold slack at the
+slow and fast corners. Between registers the finish stage's own timing
+gave +17.605 ns of setup at the slow corner.
 
-Capture is not timed. No mode holds ``scan_en`` low with ``test_mode``
-high, so the functional paths under the scan clock, and the paths between
-the link, SPI and core domains that test mode makes synchronous, are not
-checked at any period. The functional paths are timed only in ``func``, at
-the core clock with the crossings bounded as asynchronous. A capture
-period for patterns must therefore be set by the test program with margin,
-or timed in a further mode before it is used.
+Capture timing
+~~~~~~~~~~~~~~
 
-Patterns
-~~~~~~~~
+The mode ``capture`` (``constraints/capture.sdc``) holds ``test_mode``
+high and ``scan_en`` low by case analysis, clocks every register with
+``scan_clk`` at 40 ns on ``clk_core`` through the three trees, and gives the
+tester the same budgets as in shift. The paths between the link, SPI and
+core registers are then paths of one clock and are timed for setup and
+hold, with no exception. The flow repairs hold in this mode as in the
+others, and sign-off times it at every corner. ``scan_en``'s two edges,
+which the case analysis leaves out, are timed by ``make
+scan-enable-timing`` from the pin, 13 ns after a clock edge, to every scan
+enable and clock gate test enable against the next edge.
 
-The project has no capture patterns yet. Its scan test
-(``tests/scan_shift``, ``make scan-shift``) shifts a random pattern
-through all eight chains of the placed and stitched netlist in simulation,
-without delays, and applies this sequence:
+.. list-table::
+   :header-rows: 1
 
-1. ``test_mode``, ``scan_en`` and ``rst_n`` high, ``spi_cs_n`` low,
-   ``clk_link``, ``spi_sclk``, the strobes and the unused data inputs low.
-2. 3,066 cycles of 40 ns (twice the longest chain and 16 more). In each
-   cycle the eight scan inputs take the next random bit (seed 1) at the
-   start, ``out_data[7:0]`` are read 10 ns later, and ``clk_core`` is high
-   from 20 ns to 40 ns.
-3. Every bit must be read on ``out_data[k]`` exactly the chain's length of
-   cycles after it was driven, for every bit whose place is known.
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - Capture setup, worst path
+     - +4.390 ns
+     - +6.750 ns
+   * - Capture hold, worst path
+     - +0.337 ns
+     - +0.092 ns
+   * - ``scan_en`` to the scan and test enables, setup, rising and falling
+     - +20.057 and +18.986 ns
+     - not timed
+   * - ``scan_en`` to the scan and test enables, hold
+     - +0.517 ns
+     - not timed
 
-The test also checks that the stitch report lists chain k from
-``link(k mod 6)_data[k div 6]`` to ``out_data[k]`` and that its lengths add
-up to the scan flops of the netlist. We ran it on the routed netlist of the
-``2797e7e`` layout (the netlist that ``make scan-shift-final`` takes), and
-all eight chains shifted intact:
+The figures are sign-off's and the scan enable report's on the release 1.4
+layout (run record Release 1.4). The worst capture setup is the bound of one
+core period on ``rst_n``, which holds in every mode. Between registers the
+finish stage's own timing gave +25.143 ns at the slow corner. The worst
+capture hold at the fast corner is a link receiver's nibble register into
+the link FIFO entry that it writes, within the link tree.
 
-.. code-block:: text
+Tester sequence
+~~~~~~~~~~~~~~~
 
-   scan shift: PASS, 8 chains of 1524 to 1525 flops with 2 lockups shifted intact at 40 ns on build/layout/final.v in 8 s
+A tester cycle is 40 ns, counted from a rising edge of ``clk_core``, which
+is high for the first 20 ns. Every input that the tester drives (the scan
+inputs, the capture inputs, ``scan_en``, ``rst_n`` and ``spi_cs_n``)
+changes 10 ns after the edge, inside the budget of 2 to 13 ns that the
+timing modes give, and every output is strobed 35 ns after the edge, 5 ns
+before the next one, inside the budget of 3 ns of setup. Throughout the
+pattern ``test_mode`` is high, ``clk_link`` and ``spi_sclk`` are low, and
+``rst_n`` is high and ``spi_cs_n`` low but where a reset pattern pulses
+them. A pattern is applied in three parts.
 
-The simulation has no delays, so it checks the order, the length and the
-lockup latches of each chain, not its timing, which the shift mode of
-sign-off covers.
+1. Load. ``scan_en`` is high. In each of 1,526 cycles, the length of the
+   longest chain, the next bit of every chain is driven on its scan input,
+   and the edge shifts it in. A shorter chain takes its first bits past
+   its end, which are lost. The bit for the flop nearest the scan output
+   goes first. The unload of the pattern before is strobed in the same
+   cycles.
+2. Event, in the cycle after the last shift edge. ``scan_en`` falls at
+   10 ns with the pattern's capture inputs, and the outputs are strobed at
+   35 ns. Then, by the pattern's kind:
+
+   * ``capture``: the next rising edge of ``clk_core`` captures.
+   * ``reset``: ``clk_core`` stays low for one cycle, in which ``scan_en``
+     rises at 10 ns and ``rst_n`` is low from 10 ns to 30 ns. The next edge
+     is the first of the unload.
+   * ``cs_reset``: as ``reset``, with ``spi_cs_n`` high in place of
+     ``rst_n`` low.
+
+3. Unload. ``scan_en`` rises 10 ns after the capture edge, or as above in
+   a reset pattern. The flop nearest each scan output is on its
+   ``out_data`` pin at the first strobe, before the first unload edge, and
+   each edge brings the next.
+
+The chain test has its own patterns, in which the event is one more shift
+edge with ``scan_en`` left high, and the first four of which load 0011
+along every chain in its four phases.
+
+The patterns and their file format are described in the hand-off note
+Himlung-HCS scan patterns, which ``make scan-patterns`` copies beside them
+into ``build/handoff/patterns``. A bit marked ``X`` in an expected unload
+is not compared. These are mostly the registers that capture SRAM read
+data, which is unknown in test mode since the memories are held off.
+
+Patterns and grade
+~~~~~~~~~~~~~~~~~~
+
+``make scan-patterns`` builds the pattern set on the routed netlist with
+our own three-valued fault simulator (``scripts/scan_patterns``): random
+loads and inputs, weighted loads, then a solver's pattern for each fault
+that those leave, each confirmed by simulation, and last the reset, the
+chip-select reset and the chain test. It draws 20,000 stuck-at faults with
+seed 1 from the 424,000 or so stuck-at-0 and stuck-at-1 faults on every
+signal pin of every cell, pads and SRAM macros included, and grades them
+against the patterns. The plan's target is a fault coverage of 90%,
+detected over all drawn.
+
+The grade of the release 1.4 layout (``make scan-grade``, run record
+Release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults
+     - Count
+   * - On every signal pin, stuck-at 0 and 1
+     - 421,738
+   * - Drawn, seed 1
+     - 20,000
+   * - Detected by capture patterns
+     - 11,550
+   * - Detected by the reset pattern
+     - 134
+   * - Detected by the chain test
+     - 6,223
+   * - Untestable: reset pins tied high on flops without a reset
+     - 580
+   * - Untestable: logic that feeds only SRAM inputs
+     - 520
+   * - Untestable: SRAM macro pins
+     - 338
+   * - Untestable: spare cells
+     - 310
+   * - Untestable: antenna diodes
+     - 146
+   * - Untestable: tie cells stuck at their own value
+     - 93
+   * - Untestable: SRAM read data, unknown in test mode
+     - 68
+   * - Untestable: no path to an observed point, test-mode constants,
+       unselected functional clocks
+     - 7
+   * - Not detected and not proved untestable
+     - 31
+   * - Fault coverage, 95% interval
+     - 89.53% (89.10 to 89.95%)
+   * - Test coverage, 95% interval
+     - 99.83% (99.75 to 99.88%)
+
+The 1,324 patterns are 1,310 captures, one reset, one chip-select reset
+and 12 of the chain test.
+
+Every untestable class is checked on each fault by the structure that
+makes it so, and a fault that a pattern detects while a class claims it
+stops the grade. The grade report (``build/patterns/fault_grade.txt``)
+gives each class and its reason in one line. The largest are the reset
+pins of the flops without a reset, tied high, on which stuck-at-1 changes
+nothing, the logic whose every path ends at an SRAM input, which the
+memories held off never take in, the SRAM pins themselves, and the spare
+cells, whose outputs drive nothing. Together the classes leave a fault
+coverage of 89.69% at most, under the target, which therefore stays
+open (design review DR14-1). The test coverage, detected over all drawn
+less the untestable, is the patterns' own figure.
+
+Three kinds of test apply the patterns:
+
+* ``make scan-capture-final`` runs the first eight patterns (six captures,
+  a reset and a chip-select reset) and the first four of the chain test
+  serially through all eight chains of the routed netlist in the
+  simulator, with the kit's cell models and no delays, and compares every
+  strobed output and every unloaded bit.
+* ``make scan-capture-rtl`` loads the first 4,000 patterns into the RTL,
+  each register set from the pattern by its netlist flop name, applies the
+  event and compares every register with the expected unload. The
+  patterns so also compare the routed netlist with the RTL in every
+  register and output that they observe.
+* ``make scan-capture`` is the short form for CI: a capture, a reset, a
+  chip-select reset and one chain test pattern made on the placed netlist
+  and run serially on it, and the same patterns on the RTL
+  (``make scan-capture-rtl-ci``).
+
+The scan shift test (``tests/scan_shift``, ``make scan-shift``) shifts a
+random pattern through all eight chains of a netlist without delays, and
+checks that every bit leaves on ``out_data[k]`` exactly the chain's length
+of cycles after it entered, and that the stitch report's chains add up to
+the netlist's scan flops. It also runs on the routed netlist in ``make
+signoff`` (``make scan-shift-final``).
+
+None of the simulations has delays, so they check the order, the length
+and the lockup latches of each chain and the logic of a capture, not their
+timing, which the shift and capture modes of sign-off cover.
 
 Memory BIST
 -----------
