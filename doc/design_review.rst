@@ -390,8 +390,9 @@ inputs, and all 12,205 scan enables come from the ``scan_en`` pad.
        the target is not moved. The plan states the risk before the first
        grade, and the grade counts each class with the structural reason
        that makes it untestable.
-     - The fault grade's class counts on the routed 1.4 netlist
-       (``make scan-grade``).
+     - The fault grade on the release 1.4 layout (``make scan-grade``):
+       2,062 of 20,000 drawn faults untestable (10.3%), a ceiling of
+       89.69%, fault coverage 89.53%. The target is missed and open.
    * - DR14-2
      - major
      - SRAM read data is unknown in test mode, so the enables of the ten
@@ -404,7 +405,9 @@ inputs, and all 12,205 scan enables come from the ``scan_en`` pad.
        in every pattern in which their gate stays shut. Making the read
        data known (a read before test mode, which the kit's model would
        keep) rests on silicon behaviour that the model does not promise.
-     - The fault grade's class counts for those enables.
+     - The fault grade on the release 1.4 layout, which runs every
+       pattern in three values. Its classes do not count these enables
+       apart.
    * - DR14-3
      - major
      - The own ``scan_en`` report was planned for its fall only. Its rise,
@@ -416,7 +419,8 @@ inputs, and all 12,205 scan enables come from the ``scan_en`` pad.
      - The report times both edges and prints them apart (``fe1785c``),
        and the plan gives the tester's waveform and why neither edge can
        glitch a gate.
-     - ``make scan-enable-timing`` on the finished layout.
+     - ``make scan-enable-timing`` on the release 1.4 layout: +18.986 ns
+       falling and +20.057 ns rising at the slow corner.
    * - DR14-4
      - minor
      - The eight scan-out muxes select on ``test_mode``, so their
@@ -434,8 +438,9 @@ inputs, and all 12,205 scan enables come from the ``scan_en`` pad.
      - The clocks, test-mode case analysis, clock-mux arcs and tester
        budgets follow shift and capture together, and ``scan_en`` each mode
        apart (``d2ce7bc``).
-     - Sign-off's capture mode, whose paths run through the clock muxes
-       on ``clk_core``.
+     - Sign-off's capture mode on the release 1.4 layout, whose paths run
+       through the clock muxes on ``clk_core``: hold +0.092 ns at the fast
+       corner, every check passed.
    * - DR14-6
      - minor
      - The plan did not say which end of the 95% interval is held against
@@ -452,7 +457,8 @@ inputs, and all 12,205 scan enables come from the ``scan_en`` pad.
        ``sg13g2_mux2_2``.
      - The description is brought to the 1.4 layout. The mux's size is
        left to the repair, since any size passes the clock.
-     - The test-mode description of release 1.4.
+     - The test-mode description of release 1.4 (chains of 1,525 and
+       1,526 flops).
    * - DR14-8
      - minor
      - 63 gates hold a reset term in their enable (``reset_active`` in the

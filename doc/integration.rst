@@ -8,13 +8,14 @@ in the interface document (Himlung-HCS interface), and the floorplan is
 derived in the implementation plan (Himlung-HCS plan, sections Floorplan
 and RTL freeze).
 
-Unless another run is named, the layout figures come from release 1.3,
-the layout that ``make signoff`` built on a clean clone of main (run record
-Release 1.3). Its timing is signed off on the kit's own standard-cell
+Unless another run is named, the layout figures come from release 1.4,
+the layout that ``make signoff`` built on a clean clone of main at
+``2d1cd10`` (run record Release 1.4). Its timing is signed off on the kit's own standard-cell
 Liberty (libs.ref, revision 0.1.4, November 2025) at the slow, typical and
 fast corners. The hand-off Liberty models, their notes, the SPEF and the
 timing reports come from the same Liberty files and from sign-off's
-extraction. Releases 1.2 (``211aa89``) and 1.1 (``26341cc``) stand on the
+extraction. Release 1.3 (``f94ee62``) stands on the same die, and releases
+1.2 (``211aa89``) and 1.1 (``26341cc``) on the
 larger die of 3,055 um; release 1.0 (``8724f0e``) was signed off on
 revision 0.1.3, the flow platform's copy.
 
@@ -386,19 +387,17 @@ sequence).
 What was run and what was not
 -----------------------------
 
-``make signoff`` on release 1.3 gave SIGNOFF PASS with every check of the
-function, logic, timing, layout and decks, and every one of the project's
-own checks passed but the core clock's skew budget, 0.416 ns against
-0.40 ns (run record Release 1.3). These parts were left out or are
+``make signoff`` on release 1.4 gave SIGNOFF PASS with every check of the
+function, logic, timing in all four modes, layout and decks. Every one of
+the project's own checks passed but the fault grade, 89.53% against the
+target of 90% (run record Release 1.4). These parts were left out or are
 limited.
 
 * The kit's extra DRC rules are left out of the sign-off configuration
   (``[decks] extra_rules = false``), as a release does above 10,000 cells,
-  because they run on one core for well over an hour on this die. They
-  were run once on the 1.3 GDS by ``make extra-drc``, which is no release
-  run: the main deck, density and four of the six extra-rule parts found no
-  marker, and the device-layer part and one latch-up part had not finished
-  after 2 h 41 min (run record Release 1.3).
+  because two of their parts run flat on one core for hours on this die.
+  ``make extra-drc``, which is no release run, ran them on the 1.4 layout:
+  EXTRA_DRC_INTEGRATION
 * LVS compares the SRAMs, pads and filler cells as black boxes, at their
   pins. Their insides are the kit's and are not checked here.
 * Fill is not in the extracted timing. ``flow/finish.tcl`` places the
@@ -408,15 +407,16 @@ limited.
   DEF, so neither extraction sees the fill's capacitance.
 * Antenna ratios are checked by the router on the nets it sees. Nets that
   continue into the SRAMs are checked only up to the macro pins.
-* The scan capture cycle is not a timed mode (Himlung-HCS test modes,
-  section Shift timing).
+* The capture cycle is timed for stuck-at patterns at 40 ns. At-speed
+  patterns are not offered.
 
 Open items
 ----------
 
 These stand open in the README's status.
 
-* The kit's extra DRC rules have not been run.
+* The stuck-at fault coverage is 89.53% against the plan's 90%, with 10.3%
+  of the drawn faults untestable in test mode (Himlung-HCS test modes,
+  section Patterns and grade).
 * The monitor is merged at tape-out, with the supply, pads, fill and
   checks listed above.
-* No scan capture patterns exist yet, and capture is not timed.

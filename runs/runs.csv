@@ -47,3 +47,6 @@ signoff,release_1_2_eco_211aa89,0.162,0,0.090,0,0,1341424
 signoff,trial_8f0fd54_first_1_3_layout,0.492,0,0.060,0,1,1219500
 signoff,signoff_make_signoff_f94ee62_release_1_3,0.298,0,0.086,0,0,1244695
 signoff,release_1_3_f94ee62,0.298,0,0.086,0,0,1244695
+finish,first_1_4_layout_cb339a4_finish_stage,0.124,0,0.084,,,
+signoff,partial_timing_1_4_3f0ee97_main_build,0.320,0,0.084,,,
+signoff,signoff_make_signoff_2d1cd10_release_1_4,0.490,0,0.081,0,0,1232273
