@@ -648,9 +648,10 @@ flops a chain. The layout has 1,524 or 1,525 in each, with two lockup
 latches (see Floorplan).
 Chain k enters on ``link(k mod 6)_data[k div 6]`` and leaves on
 ``out_data[k]``. With ``test_mode`` high, the clock muxes put every register
-on ``clk_core``, the reset synchronizers are bypassed, clock gates are
-enabled through their test pin, SRAM enables are held low and
-``out_data[7:0]`` carry the chain outputs. No chain ends on a synchronizer's
+on ``clk_core``, the reset synchronizers are bypassed, SRAM enables are held
+low and ``out_data[7:0]`` carry the chain outputs. ``scan_en`` enables the
+clock gates through their test pin (from release 1.4; ``test_mode`` did
+before), so a capture leaves each gate to its enable. No chain ends on a synchronizer's
 first stage. The memory BIST runs March C- on all ten macros in parallel at
 the core clock and reports pass or fail per macro over SPI.
 
