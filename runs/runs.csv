@@ -50,3 +50,4 @@ signoff,release_1_3_f94ee62,0.298,0,0.086,0,0,1244695
 finish,first_1_4_layout_cb339a4_finish_stage,0.124,0,0.084,,,
 signoff,partial_timing_1_4_3f0ee97_main_build,0.320,0,0.084,,,
 signoff,signoff_make_signoff_2d1cd10_release_1_4,0.490,0,0.081,0,0,1232273
+signoff,release_1_4_2d1cd10,0.490,0,0.081,0,0,1232273
