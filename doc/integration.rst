@@ -397,7 +397,9 @@ limited.
   (``[decks] extra_rules = false``), as a release does above 10,000 cells,
   because two of their parts run flat on one core for hours on this die.
   ``make extra-drc``, which is no release run, ran them on the 1.4 layout:
-  EXTRA_DRC_INTEGRATION
+  the density and well parts and four of the six extra-rule parts found no
+  marker, and the device-layer part and one latch-up part had not finished
+  when the session closed (run record Release 1.4).
 * LVS compares the SRAMs, pads and filler cells as black boxes, at their
   pins. Their insides are the kit's and are not checked here.
 * Fill is not in the extracted timing. ``flow/finish.tcl`` places the
