@@ -177,7 +177,7 @@ and every time-out six times longer. By 13:39 the density part, the well part an
 extra-rule parts (extra1, extra2, extra3 and extra5) had finished with no marker. The
 device-layer part (extra0) and one latch-up part (extra4), each flat on one core, and the main
 deck's front-end part were stopped at 13:51, so that the release bars ran alone, and resumed at
-15:12. They had not finished at 15:15, when this record was written, after 1 h 48 min of
+15:12. They had not finished at 15:25, when this record was written, after 1 h 58 min of
 running in all, so their result stays open in tb/pending, as it was for 1.3, where they had not
 finished after 2 h 41 min. A first run on the 1.3 layout,
 started at 09:53, was stopped at 10:44 to free memory for the 1.4 layouts.
@@ -186,8 +186,10 @@ CI
 --
 
 ``.ci/run`` with an empty HOME in a clean clone of ``3c17cf2`` (the release commit with the
-documents after it): 10 passed, 0 failed, in 588 s. The run shared the machine with the release
-build (8 threads) and the extra DRC (4), so its time is not comparable with 1.3's 413 s. The short
+documents after it): 10 passed, 0 failed, in 588 s, while the release build (8 threads) and the
+extra DRC (4) shared the machine. Again on ``6c5f437``, after the release, with the extra DRC
+beside it: 10 passed, 0 failed, in 719 s, of which the bench took 222 s. Neither ran alone, and
+both are over 1.3's 413 s, so CI's time with the capture test is not shown to stay within 1.3's. The short
 capture test added to it simulated for 5 s and 5 s on the placed netlist, after the pattern
 generator was compiled, and its RTL check compared the same three patterns. Their own times were
 not measured apart.
