@@ -1072,3 +1072,169 @@ This section goes to one reviewer who has not seen the design before, with
 the requirements and the specification, to look for faults in capture
 clocking, the crossings that test mode makes synchronous, resets, X sources
 and the gates' enables. Findings are rows DR14-n in the design review.
+
+Memory ports in test
+--------------------
+
+Release 1.4 tests the logic with stuck-at patterns and the arrays with
+March C- through the macros' BIST ports, and no production test reaches
+the functional path into and out of the ten macros: the logic from the
+last register to each ``A_`` and ``B_`` pin, the pins themselves, and the
+read data from ``B_DOUT`` into the read-data registers. A die with a stuck
+address or write-enable bit on a functional port passes every pattern and
+the BIST. Release 1.5 tests these ports with the patterns and leaves the
+function of 1.4 unchanged. This section was written before any RTL,
+pattern or flow change of 1.5.
+
+Where the faults lie
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.4 grade (20,000 faults drawn with seed 1 from the routed netlist)
+put 926 faults in three classes that concern the memories. A trace of each
+of them to the macro pins that it reaches, on the 1.4 routed netlist
+(``scripts/sram_fault_sites.py`` on the generator's list of classed
+faults), splits them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.4 class
+     - Faults
+     - Split
+   * - Logic that feeds only SRAM inputs
+     - 520
+     - 325 reach functional pins (5 of them BIST pins too), 105 only BIST
+       pins, 90 are tie cells at the pins tied to a constant (19 on
+       ``A_BM``, 17 on ``A_BIST_BM``, 54 on ``B_BM``, ``B_DIN``, ``B_WEN``
+       and their BIST twins)
+   * - SRAM macro pins
+     - 338
+     - 84 on functional pins that a write and a read can reach (``A_DIN``
+       22, ``B_DOUT`` 39, ``A_BM`` stuck-at-0 11, ``B_ADDR`` 6, ``A_ADDR``
+       3, a write enable and two clocks 3), 59 on BIST pins of the same
+       kinds, 195 on pins that no access observes (port A's unused read
+       data 28, the tied ``B_DIN``, ``B_BM``, ``B_BIST_DIN``,
+       ``B_BIST_BM`` 135, stuck-at the tie value on the tied pins 32)
+   * - SRAM read data
+     - 68
+     - all on the path from ``B_DOUT`` to the read-data registers
+
+So about 496 of the 926 lie on the functional ports (325 + 19 + 84 + 68),
+and 181 more on the BIST ports.
+
+Ways weighed
+~~~~~~~~~~~~
+
+Three ways were weighed with the 1.4 figures: functional SRAM pin slack
+0.489 ns (``B_DOUT`` of bank 7, the read path; every address and data
+input has over 6 ns), core power 20.79 mW, shift power 39.18 mW with a
+drop of 0.28% and 0.20%, hold cells 1.68% of the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - Cells added
+     - SRAM pin slack
+     - Capture and shift power
+     - Hold cells at macro pins
+     - Of the 926, testable
+   * - Memory-sequential patterns: enables held off in shift only, a
+       pattern writes through port A and reads through port B in later
+       capture cycles
+     - none: the four enable gates of each macro take ``scan_en`` in place
+       of ``test_mode`` (40 two-input gates, as now)
+     - unchanged in ``func`` and ``bist``, where both test inputs are
+       held low; capture times the macro pins at 40 ns
+     - shift unchanged (memories off); each capture cycle may add up to
+       ten writes and ten reads, at most about 0.8 nJ (42 pJ a write in
+       the typical Liberty), about 20 mW while capturing at 25 MHz
+     - none expected: the pins are already timed in capture, at the same
+       tree
+     - about 496, and 677 with the BIST ports enabled the same way
+   * - Test points in the SRAM wrapper: XOR trees observe the 540
+       functional inputs into scan flops, a test-mode mux sources the read
+       data
+     - about 540 XOR2 (7,800 um2), 20 scan flops (1,300 um2), 320 MUX2 on
+       the read data (5,800 um2): 1.2% of the cell area
+     - a MUX2 on the read path costs 0.2 to 0.3 ns at the slow corner,
+       leaving 0.19 to 0.29 ns against the 0.420 ns limit
+     - the XOR trees toggle with every functional write (added core
+       power); shift adds the new flops
+     - the new observation flops need their own hold
+     - about 393 (the logic and the read-data registers); none of the
+       macro pins
+   * - A BIST pass through the functional ports: a mux in front of every
+       functional input selects the BIST
+     - 540 MUX2 (9,800 um2), 0.8% of the cell area
+     - a mux on every input; the inputs have over 6 ns, so slack holds
+     - the BIST's own, unchanged in scan
+     - none in the stuck-at grade: the BIST is not fault-simulated, and
+       the logic ahead of the muxes stays untested; the 84 functional pins
+       only by the BIST
+     -
+
+Chosen way
+~~~~~~~~~~
+
+Memory-sequential patterns, with all four enables of every macro held off
+by ``scan_en`` instead of ``test_mode``. It adds no cell, costs no
+functional slack, and tests the real ports, the macro pins included. Test
+points fail the SRAM pin slack limit on the read path and leave the pins
+untested; the BIST pass tests only the pins and only outside the grade.
+
+* RTL. ``sram_512x32`` gates ``A_MEN``, ``B_MEN``, ``A_BIST_MEN`` and
+  ``B_BIST_MEN`` with ``~scan_en``. In shift the memories are off, so
+  scan never writes or reads an array and shift power stays as in 1.4. In
+  capture they follow their enables; in functional use and in BIST
+  ``scan_en`` is low, as ``test_mode`` is, so the equivalence checker can
+  prove 1.5 equal to 1.4 with both held low.
+* Timing. The capture mode times the macro pins at the scan clock like any
+  other path; ``scan_en`` to the enable pins joins the own scan enable
+  report, which times both of its edges.
+* Contents. March C- ends with ``up(r0)`` after writing zeros, so every
+  word is 0 after a BIST run. The tester runs the BIST (in functional mode,
+  over SPI) after the chain test and the ordinary patterns, and the memory
+  patterns follow it in their order. Shift never writes, so the contents
+  at each memory pattern are the zeros less what the memory patterns
+  before it wrote.
+* Patterns. A memory pattern is a load, several capture edges and an
+  unload: the first edge writes word A of a macro through port A from the
+  loaded channel registers, the next reads A through port B, and the next
+  captures ``B_DOUT`` in the read-data register, which the unload
+  observes. Each pattern reads only words that it wrote itself, so the
+  good machine's responses do not depend on the contents. A stuck write
+  address or enable makes the faulty machine leave A at its earlier value
+  (zero where no earlier memory pattern wrote it), which the read shows.
+* Fault model of the macro, as its simulation model gives it: a write at
+  a rising ``A_CLK`` with ``A_MEN`` and ``A_WEN`` high, a read at a rising
+  ``B_CLK`` with ``B_MEN`` and ``B_REN`` high whose data holds until the
+  next read, the bit mask, the BIST enable's choice of port, and unknown
+  data where the address or enable is unknown, where a word was never
+  written since the BIST, and where both ports meet one address in one
+  cycle. The generator carries each macro's contents across the memory
+  patterns in order, for the good machine and for each faulty one.
+* Grade. The same draw and classes as 1.4. Faults in the three classes
+  that no write and read can reach stay in named classes with their
+  reasons (port A's unused read data, pins tied to a constant, stuck at
+  the tie value).
+* Repeatability. The generator is bounded by counts of patterns, blocks
+  and solver work, not by seconds, so that two runs give the same files
+  whatever the machine's speed and thread count.
+
+The target stays a fault coverage of 90%. With about 496 of the 926
+faults testable and the rest of the patterns as in 1.4, the estimate is
+about 92%. The risks are the generator's: address and enable faults are
+detected only against known contents, so the grade depends on the BIST
+run in the tester sequence, and the memory patterns must be simulated in
+their order.
+
+Review
+~~~~~~
+
+This section goes to one reviewer who has not seen the design before, with
+the requirements and the specification, to look for faults in the
+memories' behaviour in capture (unknown contents, same-address collisions,
+the BIST enables and the test-mode muxes), the change's effect on
+functional timing and on the equivalence with 1.4, and the grade's
+classes. Findings are rows DR15-n in the design review.
