@@ -2,7 +2,6 @@
 module frame_bank (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        scan_en,
 
   // WRITE FROM THE ROUTER
@@ -96,7 +95,7 @@ module frame_bank (
 
   sram_512x32 u_sram (
     .clk         (clk),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (write_enable_q),
     .a_wen       (write_enable_q),
     .a_addr      (write_address_q),

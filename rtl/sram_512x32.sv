@@ -1,7 +1,7 @@
 // Two-port 512x32 SRAM macro with its BIST ports and tie-offs.
 module sram_512x32 (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // PORT A WRITE
   input  logic        a_men,
@@ -26,16 +26,18 @@ module sram_512x32 (
   input  logic [8:0]  bist_b_addr
 );
 
-  // Enables are held low in test mode, so that scan shifting never writes or reads the array.
+  // Enables are held low while scan shifts, so that shifting never writes or reads the array. In a
+  // capture cycle they follow their drivers, so that test patterns can write and read the array
+  // through both ports. In functional use and in BIST scan_en is low.
   logic a_men_gated;
   logic b_men_gated;
   logic bist_a_men_gated;
   logic bist_b_men_gated;
 
-  assign a_men_gated      = a_men & ~test_mode;
-  assign b_men_gated      = b_men & ~test_mode;
-  assign bist_a_men_gated = bist_a_men & ~test_mode;
-  assign bist_b_men_gated = bist_b_men & ~test_mode;
+  assign a_men_gated      = a_men & ~scan_en;
+  assign b_men_gated      = b_men & ~scan_en;
+  assign bist_a_men_gated = bist_a_men & ~scan_en;
+  assign bist_b_men_gated = bist_b_men & ~scan_en;
 
   // Port A only writes and port B only reads, so the other halves are tied off.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
