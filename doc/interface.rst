@@ -506,8 +506,8 @@ Test modes
 ----------
 
 With ``test_mode`` high, every register runs on ``clk_core``, the reset
-synchronizers are bypassed so that ``rst_n`` acts directly, SRAM enables
-are held low, and ``out_data[7:0]`` carry the eight scan chain outputs.
+synchronizers are bypassed so that ``rst_n`` acts directly, and
+``out_data[7:0]`` carry the eight scan chain outputs.
 Scan chain k enters on ``link(k mod 6)_data[k div 6]`` and leaves on
 ``out_data[k]``. Scan shift runs at 25 MHz with ``scan_en`` high.
 ``spi_cs_n`` must be low while a chain shifts, because it resets the SPI
@@ -520,8 +520,15 @@ capture: every register loads its functional next state, and a register
 behind a clock gate loads only where the gate's enable is set. From release
 1.4 on, ``scan_en`` low leaves the gates to their enables in capture. In
 release 1.3 and earlier ``test_mode`` opened them, so every gated register
-loaded in a capture. In functional use both pins are low, and the chip
-behaves the same in every release.
+loaded in a capture.
+
+The SRAMs' memory enables, of both ports and both BIST ports, are held
+low while ``scan_en`` is high, so shifting never writes or reads an array.
+From release 1.5 on they follow their drivers in a capture, so a capture
+can write a word through port A and a later capture can read it through
+port B. In release 1.4 and earlier ``test_mode`` held them low, and the
+arrays kept their contents through every scan test. In functional use both
+pins are low, and the chip behaves the same in every release.
 
 Earlier releases
 ----------------
