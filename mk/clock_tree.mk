@@ -34,8 +34,8 @@ clock-tree-report:
 	done; \
 	exit $$status
 
-# The same report on the tree as the tree stage left it, with placement estimates of the wires, at
-# the slow corner.
+# The same report on the tree as the tree stage left it, at the slow corner, with placement
+# estimates of the wires and the clock wire estimate that the tree was built with.
 .PHONY: clock-tree-report-cts
 
 clock-tree-report-cts:

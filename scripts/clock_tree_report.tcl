@@ -7,7 +7,6 @@ set mode [setting MODE func]
 set database [setting DATABASE $layout_dir/final.odb]
 set parasitics [setting PARASITICS extracted]
 set spef_file [setting SPEF $layout_dir/parasitics/final_$corner.spef]
-set clock_wire_rc [setting CLOCK_WIRE_RC ""] ;# kohm and pF per um, in place of the layers' own
 set named_paths [setting NAMED_PATHS ""] ;# launch instance and endpoint pin, joined by a comma
 set path_count [setting PATH_COUNT 20]
 set wanted_clocks [setting CLOCKS ""]
@@ -54,9 +53,8 @@ if {[catch {
     read_spef $spef_file
   } else {
     set_wire_estimates
-    if {$clock_wire_rc ne ""} {
-      set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
-    }
+    lassign $clock_wire_estimate clock_resistance clock_capacitance
+    set_wire_rc -clock -resistance $clock_resistance -capacitance $clock_capacitance
     estimate_parasitics -placement
   }
 } message]} {
@@ -134,10 +132,8 @@ if {$parasitics eq "extracted"} {
   if {$unannotated > 0} {
     lappend problems "$unannotated loaded nets have no parasitics from $spef_file, among them [join $unannotated_names {, }]"
   }
-} elseif {$clock_wire_rc eq ""} {
-  lappend lines "parasitics estimated from the placement"
 } else {
-  lappend lines "parasitics estimated from the placement, clock wires at $clock_wire_rc kohm and pF per um"
+  lappend lines "parasitics estimated from the placement, clock wires at $clock_resistance kohm and $clock_capacitance pF per um as the tree was built"
 }
 lappend lines "arrivals are the latest rise arrivals of the propagated clocks, with the constraints' derates"
 

@@ -12,12 +12,16 @@ foreach liberty [concat $slow_libs $fast_libs] {
 read_db $::env(DATABASE)
 
 # SHIFT MODE
-# Shift is timed with the built tree at both corners, with wires estimated from the placement.
+# Shift is timed with the built tree at both corners, with wires estimated from the placement and
+# clock wires on the estimate that the tree was built with.
 set ::clock_tree_built 1
 read_sdc -mode shift [file join [file dirname $sdc_file] shift.sdc]
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 set_wire_estimates
+lassign $clock_wire_estimate resistance capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+puts "Wire estimates: clock $resistance kohm/um, $capacitance pF/um from the tree stage's settings"
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
