@@ -2,6 +2,7 @@
 module frame_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   // WRITE FROM THE ROUTER
@@ -86,15 +87,17 @@ module frame_bank (
   end
 
   // PORT COLLISION
-  // The router's interlock keeps a write off the word that the drain reads in the same cycle.
+  // The router's interlock keeps a write off the word that the drain reads in the same cycle. Scan
+  // loads in test mode are free to collide.
   always_ff @(posedge clk) begin
-    if (rst_n && write_enable_q && read_enable_q) begin
+    if (rst_n && !test_mode && write_enable_q && read_enable_q) begin
       assert (write_address_q != read_address_q);
     end
   end
 
   sram_512x32 u_sram (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .a_men       (write_enable_q),
     .a_wen       (write_enable_q),

@@ -1,6 +1,7 @@
 // Two-port 512x32 SRAM macro with its BIST ports and tie-offs.
 module sram_512x32 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   // PORT A WRITE
@@ -26,18 +27,21 @@ module sram_512x32 (
   input  logic [8:0]  bist_b_addr
 );
 
-  // Enables are held low while scan shifts, so that shifting never writes or reads the array. In a
-  // capture cycle they follow their drivers, so that test patterns can write and read the array
-  // through both ports. In functional use and in BIST scan_en is low.
+  // The functional enables are held low while scan shifts, so that shifting never writes or reads
+  // the array, and follow their drivers in a capture cycle. The BIST port stays off through test
+  // mode: the macro allows no access in the cycle before or after its BIST enable changes, and the
+  // BIST's busy register takes a new bit at every shift edge.
   logic a_men_gated;
   logic b_men_gated;
+  logic bist_port;
   logic bist_a_men_gated;
   logic bist_b_men_gated;
 
   assign a_men_gated      = a_men & ~scan_en;
   assign b_men_gated      = b_men & ~scan_en;
-  assign bist_a_men_gated = bist_a_men & ~scan_en;
-  assign bist_b_men_gated = bist_b_men & ~scan_en;
+  assign bist_port        = bist_en & ~test_mode;
+  assign bist_a_men_gated = bist_a_men & ~test_mode;
+  assign bist_b_men_gated = bist_b_men & ~test_mode;
 
   // Port A only writes and port B only reads, so the other halves are tied off.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
@@ -51,7 +55,7 @@ module sram_512x32 (
     .A_DOUT      (),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
+    .A_BIST_EN   (bist_port),
     .A_BIST_MEN  (bist_a_men_gated),
     .A_BIST_WEN  (bist_a_wen),
     .A_BIST_REN  (1'b0),
@@ -68,7 +72,7 @@ module sram_512x32 (
     .B_DOUT      (b_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (bist_en),
+    .B_BIST_EN   (bist_port),
     .B_BIST_MEN  (bist_b_men_gated),
     .B_BIST_WEN  (1'b0),
     .B_BIST_REN  (bist_b_ren),
