@@ -468,3 +468,147 @@ inputs, and all 12,205 scan enables come from the ``scan_en`` pad.
        does not change a reset's outcome.
      - None. The grade counts it in its classes.
      - The fault grade's class counts.
+
+Release 1.5 review
+------------------
+
+One reviewer new to the design read the requirements, the interface, the
+plan's section "Memory ports in test" as first committed in ``17da22e``
+(with the sections Scan capture and the test-mode description it builds
+on), the RTL of the SRAM wrapper, frame bank, sort buffer, BIST, run former
+and merge engine, and the macro's datasheet, simulation model and Liberty.
+Nothing was run for the review. The wrapper already gated all four enables
+with ``scan_en`` (``00da859``), and the review read that as the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR15-1
+     - major
+     - The macro allows no read or write in the cycle before or after its
+       BIST enable changes. ``bist_en`` is the BIST's busy register, a scan
+       flop that takes a new bit at every shift edge, so it can change at
+       the last shift edge and the first capture edge can write, or a
+       loaded start can raise it between a write and a read. No Liberty arc
+       and no model shows it.
+     - ``A_BIST_EN`` and ``B_BIST_EN`` take ``bist_en & ~test_mode``, and
+       the BIST port enables stay gated by ``test_mode`` as in 1.4
+       (``a72d0ba``). Capture uses the functional ports only, and the BIST
+       port is a test-mode constant in the grade.
+     - The equivalence with 1.4 in functional use and in shift; the serial
+       test's check that both BIST enables stay low in test mode.
+   * - DR15-2
+     - minor
+     - The BIST's first write (word 0, element ``up(w0)``) comes in the
+       first cycle after busy rises, against the same datasheet rule. A
+       silently lost write can fail a good die at the next read of word 0.
+       This is so since release 1.0.
+     - None in 1.5, whose function stays that of 1.4. An idle cycle after
+       busy rises would change the BIST. Listed as a deviation from the
+       datasheet in the test-mode description.
+     - Not covered. The kit's model does not show the rule.
+   * - DR15-3
+     - major
+     - The kit's model skips a write whose enable or address is unknown,
+       and silicon writes some word. A pattern in which a read of unknown
+       data sets a register that then drives a write enable or address
+       could leave the array changed on silicon but not in the model, and
+       later reads would be expected wrong.
+     - The generator makes every word that such a write may reach unknown,
+       in every bit that the mask may enable, for the good and each faulty
+       machine, and drops a pattern whose good machine reads a word that
+       has gone unknown.
+     - The generator's check on the release pattern set.
+   * - DR15-4
+     - minor
+     - The macro has no conflict handling. Random loads of ordinary
+       patterns set a bank's write and read registers to one address about
+       once in 2,048, so the frame bank's collision assertion fires in the
+       RTL check, and the array now sees the collision.
+     - The generator makes the read data and the written word unknown on a
+       collision. The assertion holds outside test mode (``a72d0ba``).
+     - The RTL check of the patterns (no assertion firing).
+   * - DR15-5
+     - major
+     - ``B_DOUT`` holds the last read until the next one, and shift never
+       reads. A read-data register loaded at the first capture edge takes
+       the previous pattern's word, so responses depend on pattern order,
+       and a rerun, a second supply voltage or a split burst fails good
+       dies. Capture edges between the BIST and the first load would also
+       change the contents.
+     - ``B_DOUT`` is unknown at the start of every memory pattern in the
+       generator. The tester sequence gives the BIST run and its result,
+       the reset with ``test_mode`` raised, no capture edge before the
+       first load, the memory patterns in order and alone, and a new BIST
+       before any rerun.
+     - The serial test on the routed netlist, which applies that sequence.
+   * - DR15-6
+     - minor
+     - A fault that enables a macro while ``scan_en`` is high (the gate's
+       ``scan_en`` leg, a stuck enable pin) writes at random in shift, and
+       a fault in the BIST's path changes what the BIST leaves. Seeding
+       those faulty machines with zeros credits detections they may not
+       have.
+     - Those faulty machines start the memory patterns with unknown
+       contents, and the first set after every load too.
+     - The grade report's counts of both sets.
+   * - DR15-7
+     - minor
+     - ``B_WEN`` stuck-at-1 turns a read into a write of the tied
+       ``B_DIN`` and can be seen; a tie feeding several pins must be judged
+       by all of them; ``A_DLY`` and ``B_DLY`` change only timing; the 1.4
+       class for SRAM read data has no reason left.
+     - Each class is argued per fault from the pin's function in the model,
+       with a tie's whole fan-out. The delay-select pins get a class of
+       their own, and faults that the patterns miss are not detected, not
+       untestable.
+     - The grade report's classes.
+   * - DR15-8
+     - note
+     - With the BIST port enabled in capture, a BIST write of ones is never
+       read back in the same pattern, so ``A_BIST_DIN`` stuck-at-0 could
+       not be detected and the plan's figure of 677 testable faults was
+       too high.
+     - Moot after DR15-1. The plan's estimate counts the 496 faults on the
+       functional ports only.
+     - The grade report's classes.
+   * - DR15-9
+     - minor
+     - The interface, the test-mode description, the X-source table and
+       the pattern note say the memories are off in test mode, the tester
+       sequence has one capture edge, and no pattern check runs a memory
+       pattern.
+     - The interface's test modes (``f91b6be``), the test-mode
+       description and the pattern note describe the 1.5 behaviour and the
+       multi-edge event, and the serial test and the RTL check run memory
+       patterns.
+     - ``make scan-capture-final`` and ``make scan-capture-rtl``, each
+       seen to fail on a flipped expected bit.
+   * - DR15-10
+     - note
+     - ``scan_en`` now also reaches the macros' enable pins. If ``A_MEN``
+       has not fallen by the first unload edge, that edge writes the last
+       capture's address and data.
+     - The own scan enable report ends at the 20 functional enable pins
+       too, both edges, against the macro's setup and hold.
+     - ``make scan-enable-timing``.
+   * - DR15-11
+     - note
+     - The plan's capture energy (0.8 nJ an edge) uses the typical
+       Liberty; the fast corner gives about 1.1 nJ, and a static drop
+       analysis does not see a single edge's peak.
+     - None needed at the 40 ns scan period, where capture setup has over
+       25 ns. The capture power figure is given at the fast corner too.
+     - The capture power report.
+   * - DR15-12
+     - note
+     - The equivalence proof covers functional use only, while the plan
+       says shift is unchanged.
+     - A second proof with ``test_mode`` and ``scan_en`` high.
+     - ``make equivalence-release``.

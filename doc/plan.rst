@@ -1151,7 +1151,7 @@ drop of 0.28% and 0.20%, hold cells 1.68% of the cell area.
        the typical Liberty), about 20 mW while capturing at 25 MHz
      - none expected: the pins are already timed in capture, at the same
        tree
-     - about 496, and 677 with the BIST ports enabled the same way
+     - about 496
    * - Test points in the SRAM wrapper: XOR trees observe the 540
        functional inputs into scan flops, a test-mode mux sources the read
        data
@@ -1177,27 +1177,35 @@ drop of 0.28% and 0.20%, hold cells 1.68% of the cell area.
 Chosen way
 ~~~~~~~~~~
 
-Memory-sequential patterns, with all four enables of every macro held off
-by ``scan_en`` instead of ``test_mode``. It adds no cell, costs no
+Memory-sequential patterns, with the functional enables of every macro
+held off by ``scan_en`` instead of ``test_mode``. It adds no cell, costs no
 functional slack, and tests the real ports, the macro pins included. Test
 points fail the SRAM pin slack limit on the read path and leave the pins
 untested; the BIST pass tests only the pins and only outside the grade.
 
-* RTL. ``sram_512x32`` gates ``A_MEN``, ``B_MEN``, ``A_BIST_MEN`` and
-  ``B_BIST_MEN`` with ``~scan_en``. In shift the memories are off, so
-  scan never writes or reads an array and shift power stays as in 1.4. In
-  capture they follow their enables; in functional use and in BIST
-  ``scan_en`` is low, as ``test_mode`` is, so the equivalence checker can
-  prove 1.5 equal to 1.4 with both held low.
+* RTL. ``sram_512x32`` gates ``A_MEN`` and ``B_MEN`` with ``~scan_en``.
+  In shift the memories are off, so scan never writes or reads an array
+  and shift power stays as in 1.4. In capture they follow their enables.
+  The BIST port stays off through test mode: ``A_BIST_EN`` and
+  ``B_BIST_EN`` take ``bist_en & ~test_mode``, and ``A_BIST_MEN`` and
+  ``B_BIST_MEN`` stay gated by ``test_mode``. The macro allows no access in
+  the cycle before or after its BIST enable changes, and the BIST's busy
+  register takes a new bit at every shift edge (design review DR15-1). In
+  functional use and in BIST ``scan_en`` and ``test_mode`` are low, so the
+  equivalence checker can prove 1.5 equal to 1.4 with both held low, and
+  with both held high for shift.
 * Timing. The capture mode times the macro pins at the scan clock like any
   other path; ``scan_en`` to the enable pins joins the own scan enable
   report, which times both of its edges.
 * Contents. March C- ends with ``up(r0)`` after writing zeros, so every
   word is 0 after a BIST run. The tester runs the BIST (in functional mode,
-  over SPI) after the chain test and the ordinary patterns, and the memory
-  patterns follow it in their order. Shift never writes, so the contents
-  at each memory pattern are the zeros less what the memory patterns
-  before it wrote.
+  over SPI) after the chain test and the ordinary patterns and reads its
+  result, pulses ``rst_n`` with ``test_mode`` raised while it is low, and
+  applies the memory patterns in their order with no other pattern between
+  them and no capture edge before the first load. Shift never writes, so
+  the contents at each memory pattern are the zeros less what the memory
+  patterns before it wrote. A rerun of any memory pattern needs a new BIST
+  run first (DR15-5).
 * Patterns. A memory pattern is a load, several capture edges and an
   unload: the first edge writes word A of a macro through port A from the
   loaded channel registers, the next reads A through port B, and the next
@@ -1212,12 +1220,20 @@ untested; the BIST pass tests only the pins and only outside the grade.
   next read, the bit mask, the BIST enable's choice of port, and unknown
   data where the address or enable is unknown, where a word was never
   written since the BIST, and where both ports meet one address in one
-  cycle. The generator carries each macro's contents across the memory
-  patterns in order, for the good machine and for each faulty one.
+  cycle. The kit's model skips a write with an unknown enable or address,
+  while silicon writes some word, so such a write makes every word that it
+  may reach unknown (DR15-3). ``B_DOUT`` is unknown at the start of every
+  memory pattern, so that no response depends on the read of the pattern
+  before (DR15-5). The generator carries each macro's contents across the
+  memory patterns in order, for the good machine and for each faulty one,
+  and a faulty machine that may enable a macro in shift or may change what
+  the BIST leaves starts from unknown contents (DR15-6).
 * Grade. The same draw and classes as 1.4. Faults in the three classes
   that no write and read can reach stay in named classes with their
-  reasons (port A's unused read data, pins tied to a constant, stuck at
-  the tie value).
+  reasons (port A's unused read data, pins tied to a constant stuck at the
+  tie value, the delay-select pins that only change the macro's timing,
+  the BIST port held off in test mode), each judged by the pin's function
+  in the macro's model and a tie by its whole fan-out (DR15-7).
 * Repeatability. The generator is bounded by counts of patterns, blocks
   and solver work, not by seconds, so that two runs give the same files
   whatever the machine's speed and thread count.
