@@ -29,8 +29,12 @@ high the chip changes as follows.
   capture each gate follows its functional enable, which the capture
   patterns observe. In release 1.3 they took ``test_mode``, and no scan
   test observed their enables.
-* The memory enables of both ports and both BIST ports of every SRAM are
-  held low, so scan never writes or reads an array.
+* The functional memory enables (``A_MEN``, ``B_MEN``) of every SRAM are
+  held low while ``scan_en`` is high, so shifting never writes or reads an
+  array, and follow their drivers in a capture from release 1.5. The BIST
+  port is off through test mode: ``A_BIST_EN``, ``B_BIST_EN`` and the
+  BIST port enables are held low. In release 1.4 and earlier
+  ``test_mode`` held every memory enable low.
 * ``out_data[7:0]`` carry the eight chain outputs through the output muxes
   that the stitch adds (``scan_out_mux_0`` to ``scan_out_mux_7``). The
   other outputs keep their functional drivers.
@@ -278,6 +282,9 @@ them. A pattern is applied in three parts.
      is the first of the unload.
    * ``cs_reset``: as ``reset``, with ``spi_cs_n`` high in place of
      ``rst_n`` low.
+   * ``memory`` (release 1.5): the pattern's number of rising edges of
+     ``clk_core``, 40 ns apart, with ``scan_en`` low and the capture inputs
+     held. The outputs are strobed once, before the first edge.
 
 3. Unload. ``scan_en`` rises 10 ns after the capture edge, or as above in
    a reset pattern. The flop nearest each scan output is on its
@@ -288,11 +295,30 @@ The chain test has its own patterns, in which the event is one more shift
 edge with ``scan_en`` left high, and the first four of which load 0011
 along every chain in its four phases.
 
+The memory patterns stand last in the file and write and read the SRAMs
+through their functional ports. Their expected unloads assume that every
+word is 0 at the first of them and that they are applied in file order, so
+the tester applies them as one block:
+
+1. After the other patterns, ``test_mode`` falls and the memory BIST runs
+   over SPI as in section Memory BIST, which leaves every word 0. ``STATUS``
+   must read done and not refused, and ``BIST_FAIL`` 0.
+2. ``rst_n`` is pulled low, ``test_mode`` rises while it is low, and
+   ``rst_n`` rises again with ``clk_core`` stopped, so that no capture edge
+   comes before the first load.
+3. The memory patterns follow in file order, with no other pattern between
+   them.
+
+A memory pattern applied again, alone or at another supply voltage, needs
+the whole block from step 1, since the contents that it expects are those
+that the patterns before it left.
+
 The patterns and their file format are described in the hand-off note
 Himlung-HCS scan patterns, which ``make scan-patterns`` copies beside them
 into ``build/handoff/patterns``. A bit marked ``X`` in an expected unload
-is not compared. These are mostly the registers that capture SRAM read
-data, which is unknown in test mode since the memories are held off.
+is not compared. In the ordinary patterns these are mostly the registers
+that capture SRAM read data, which is unknown since those patterns do not
+set the arrays' contents.
 
 Patterns and grade
 ~~~~~~~~~~~~~~~~~~
@@ -436,7 +462,7 @@ Sequence
 Every access is one SPI transaction of 48 SCLK periods in mode 0: the read
 flag, seven address bits, eight turnaround bits and 32 data bits, most
 significant first. ``test_mode`` and ``scan_en`` stay low, since test mode
-holds the BIST ports' enables low too.
+holds the BIST port off.
 
 1. Write ``CTRL`` = 0x0000_0100, which disables every link and holds the
    core in reset. The specification accepts ``BIST_START`` only in this
@@ -453,6 +479,14 @@ holds the BIST ports' enables low too.
 
 ``BIST_FAIL`` holds its value until the next accepted start, which clears
 it. A start while a run is busy restarts the march.
+
+The first write of ``up(w0)`` comes in the first cycle after the BIST
+enable rises, while the macro's datasheet allows no access in the cycle
+before or after that pin changes. This is so in every release and is not
+changed in 1.5, whose function is that of 1.4. A lost write there can fail
+a good die at the next read of word 0, when the word held a one before the
+run (design review DR15-2). The run ends with two idle cycles before the enable falls,
+and leaves every word of every macro 0.
 
 Run time
 ~~~~~~~~
