@@ -231,13 +231,16 @@ Patterns
 The generator starts with the chain test (four 0011 phases and 16 random
 loads), a reset and a chip-select reset from all-ones loads and one of each
 from random loads. It then adds blocks of 64 captures with random loads
-and inputs until fewer than 8 new faults come from 16 blocks, and then
-blocks of weighted captures, where each pattern takes a 1 on every load
-bit and input with a chance of 1/8, 1/4, 1/2, 3/4 or 7/8, until their yield
-falls off in the same way or the time budget (``SCAN_BUDGET_S``) runs out.
-Each fault that is then left, and that no class below proves untestable,
-is given to a solver (``SCAN_SOLVER``, z3 by default, for at most
-``SCAN_TOPUP_S`` seconds). The formula is the fault's cone in the phase
+and inputs until 16 blocks in a row detect no new fault, and then blocks
+of weighted captures, where each pattern takes a 1 on every load bit and
+input with a chance of 1/8, 1/4, 1/2, 3/4 or 7/8, until their yield falls
+off in the same way. Both phases together run at most ``SCAN_BLOCKS``
+(4,000) blocks. The first ``SCAN_TOPUP_TARGETS`` (2,000) faults that are
+then left, in sample order, and that no class below proves untestable, are
+given to a solver (``SCAN_SOLVER``, z3 by default). Each call is bounded
+by the solver's resource limit (``rlimit``, ``SCAN_SOLVER_RLIMIT``,
+20,000,000 by default) rather than a time-out, and a call that reaches it
+counts as unknown. The formula is the fault's cone in the phase
 before a capture, in the same three-valued logic as the simulator, over
 the loads and inputs that the cone reads, and it asks for a binary
 difference at a strobed output or at the value that a reached flop takes.
@@ -249,6 +252,12 @@ fault-simulated like any other before it counts.
 A pattern is kept only if it is the first to detect a fault, and the kept
 captures are then simulated again from the last to the first, after the
 chain test and resets, dropping any that detect nothing new.
+
+Every bound of the generator is a count, so the pattern files and the
+grade do not depend on the machine's speed or load. Threads split the
+faults of a block by index and the solver's calls by target, and their
+results are gathered in sample order, so the thread count changes nothing
+either. Run times go to ``build/patterns/generate.log`` only.
 
 The grade reads both files back, checks that every expected value is the
 good machine's, and simulates every sampled fault against them. A fault is
@@ -302,6 +311,11 @@ Three-valued logic is monotone, so a cell output that is known while one
 input is X is the same for either value of that input. A fault whose site
 is always X therefore never shows, which is the argument of the SRAM read
 data class.
+
+``make scan-patterns`` also writes ``build/patterns/fault_classes.tsv``
+(option ``--class-list``), with one line for every sampled fault that a
+class proves untestable: the class name as the grade gives it, a tab, and
+the fault as ``INSTANCE/PIN (CELL) stuck-at-V``.
 
 Fault coverage is detected over sampled faults, and test coverage is
 detected over sampled faults less the untestable ones. Each is given with

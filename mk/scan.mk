@@ -11,10 +11,12 @@ SCAN_CHAIN_DIR ?= $(LAYOUT_DIR)/reports
 SCAN_SEED ?= 1
 SCAN_FAULTS ?= 20000
 SCAN_THREADS ?= $(THREADS)
-# Seconds of random and weighted pattern generation, and of solver calls for the faults that
-# those leave; the grade follows.
-SCAN_BUDGET_S ?= 420
-SCAN_TOPUP_S ?= 300
+# Generation is bounded by counts only, so that the files do not depend on the machine or the
+# thread count: blocks of 64 random and weighted captures, faults given to the solver, and the
+# solver's resource limit for each.
+SCAN_BLOCKS ?= 4000
+SCAN_TOPUP_TARGETS ?= 2000
+SCAN_SOLVER_RLIMIT ?= 20000000
 SCAN_SOLVER ?= z3
 # The plan's target for fault coverage (detected over all sampled faults), set before the first
 # grade. scan-grade fails below it.
@@ -32,16 +34,17 @@ $(SCAN_TOOL): $(SCAN_TOOL_SOURCES)
 # The generator exits 1 when the grade misses the target, which scan-grade reports; any other
 # failure stops here.
 $(PATTERN_DIR)/inputs.sha: $(SCAN_NETLIST) FORCE
-	@scripts/stamp.sh $@ "$(SCAN_SEED) $(SCAN_FAULTS) $(SCAN_BUDGET_S) $(SCAN_TOPUP_S) $(SCAN_TARGET) \
-	  $$($(SCAN_SOLVER) --version)" $(SCAN_NETLIST) $(SCAN_CHAIN_DIR)/scan_chains.txt $(SCAN_CHAIN_DIR)/scan_chains_order.txt $(LIBERTY_SLOW) $(SCAN_TOOL_SOURCES)
+	@scripts/stamp.sh $@ "$(SCAN_SEED) $(SCAN_FAULTS) $(SCAN_BLOCKS) $(SCAN_TOPUP_TARGETS) $(SCAN_SOLVER_RLIMIT) \
+	  $(SCAN_TARGET) $$($(SCAN_SOLVER) --version)" $(SCAN_NETLIST) $(SCAN_CHAIN_DIR)/scan_chains.txt $(SCAN_CHAIN_DIR)/scan_chains_order.txt $(LIBERTY_SLOW) $(SCAN_TOOL_SOURCES)
 
 $(PATTERN_DIR)/fault_grade.txt: $(PATTERN_DIR)/inputs.sha $(SCAN_TOOL)
-	rm -f $@ $(PATTERN_DIR)/$(TOP).patterns $(PATTERN_DIR)/$(TOP)_chain.patterns
+	rm -f $@ $(PATTERN_DIR)/$(TOP).patterns $(PATTERN_DIR)/$(TOP)_chain.patterns $(PATTERN_DIR)/fault_classes.tsv
 	$(SCAN_TOOL) --netlist $(SCAN_NETLIST) --liberty $(SCAN_LIBERTY) --chains $(SCAN_CHAIN_DIR)/scan_chains.txt \
 	  --order $(SCAN_CHAIN_DIR)/scan_chains_order.txt --patterns $(PATTERN_DIR)/$(TOP).patterns \
 	  --chain-patterns $(PATTERN_DIR)/$(TOP)_chain.patterns --generate \
-	  --report $@.new --seed $(SCAN_SEED) --faults $(SCAN_FAULTS) --threads $(SCAN_THREADS) \
-	  --budget-s $(SCAN_BUDGET_S) --solver $(SCAN_SOLVER) --topup-s $(SCAN_TOPUP_S) --target $(SCAN_TARGET) \
+	  --report $@.new --class-list $(PATTERN_DIR)/fault_classes.tsv --seed $(SCAN_SEED) --faults $(SCAN_FAULTS) \
+	  --threads $(SCAN_THREADS) --max-blocks $(SCAN_BLOCKS) --solver $(SCAN_SOLVER) \
+	  --topup-targets $(SCAN_TOPUP_TARGETS) --solver-rlimit $(SCAN_SOLVER_RLIMIT) --target $(SCAN_TARGET) \
 	  > $(PATTERN_DIR)/generate.log 2>&1; \
 	  status=$$?; tail -n 4 $(PATTERN_DIR)/generate.log; test $$status -le 1 && test -s $@.new
 	mv $@.new $@

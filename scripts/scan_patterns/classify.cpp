@@ -341,6 +341,7 @@ bool write_grade(const std::string &path, const Design &design, const FaultList 
   std::map<std::string, size_t> classes;
   std::vector<std::string> contradictions, open_faults;
   std::map<std::string, size_t> open_by_cell;
+  std::string listed;
   for (size_t i = 0; i < sampled; i++) {
     const Fault &fault = list.faults[i];
     std::string name = untestable_class(design, analysis, fault);
@@ -351,6 +352,7 @@ bool write_grade(const std::string &path, const Design &design, const FaultList 
     }
     if (!name.empty()) {
       classes[name]++;
+      listed += name + "\t" + fault_name(design, fault) + "\n";
     } else {
       open_faults.push_back(fault_name(design, fault));
       const CellType &type = design.type_of(fault.gate);
@@ -416,13 +418,18 @@ bool write_grade(const std::string &path, const Design &design, const FaultList 
   add("\nundetected and not proved, all %zu\n", open_faults.size());
   for (auto &name : open_faults) add("  %s\n", name.c_str());
   add("\nscan grade: %s, fault coverage %.2f%% (%.2f to %.2f) of %zu sampled faults, test coverage %.2f%%, "
-      "target %.1f%%, %d patterns, on %s in %.0f s\n",
+      "target %.1f%%, %d patterns, on %s\n",
       pass ? "PASS" : "FAIL", fault_coverage, 100 * fault_interval.first, 100 * fault_interval.second, sampled,
-      test_coverage, summary.target, total_patterns, summary.netlist.c_str(), summary.seconds);
+      test_coverage, summary.target, total_patterns, summary.netlist.c_str());
 
   std::ofstream file(path);
   if (!file) throw Error("cannot write " + path);
   file << text;
+  if (!summary.class_list.empty()) {
+    std::ofstream classed(summary.class_list);
+    classed << listed;
+    if (!classed) throw Error("cannot write " + summary.class_list);
+  }
   std::fputs(text.substr(text.rfind("scan grade:")).c_str(), stdout);
   return pass;
 }

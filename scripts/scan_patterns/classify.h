@@ -31,7 +31,7 @@ struct GradeSummary {
   int pattern_count[4] = {0, 0, 0, 0};
   uint64_t seed = 1;
   double target = 90.0;
-  double seconds = 0;
+  std::string class_list;  // one line a classed fault, if set
 };
 
 bool write_grade(const std::string &path, const Design &design, const FaultList &list,

@@ -17,25 +17,26 @@ namespace {
 
 // OPTIONS
 struct Options {
-  std::string netlist, chains, order, patterns, chain_patterns, report, explain, solver;
+  std::string netlist, chains, order, patterns, chain_patterns, report, class_list, explain, solver;
   std::vector<std::string> liberty;
   bool generate = false;
   uint64_t seed = 1;
   int faults = 5000;
   int threads = 4;
   int capture_limit = 0;     // 0: no limit
-  int budget_s = 420;
-  int topup_s = 180;         // seconds of solver calls
   int window = 16;           // blocks over which the yield of new detections is judged
   int least_yield = 1;       // detections in a window below which a phase ends
-  int max_blocks = 4000;
+  int max_blocks = 4000;     // random and weighted blocks together
+  int topup_targets = 2000;  // faults given to the solver, in sample order
+  long long solver_rlimit = 20000000;
   double target = 90.0;
 };
 
 [[noreturn]] void usage(const std::string &message) {
   throw Error(message + "\nusage: scan_patterns --netlist V --liberty LIB[,LIB...] --chains TXT --order TXT "
               "--patterns FILE --chain-patterns FILE [--generate] [--report TXT] [--seed N] [--faults N] [--threads N] "
-              "[--capture-limit N] [--budget-s N] [--target PERCENT]");
+              "[--capture-limit N] [--max-blocks N] [--window N] [--least-yield N] [--solver z3] [--topup-targets N] "
+              "[--solver-rlimit N] [--class-list TSV] [--target PERCENT]");
 }
 
 Options parse_options(int argc, char **argv) {
@@ -61,12 +62,15 @@ Options parse_options(int argc, char **argv) {
     else if (name == "--faults") options.faults = std::stoi(value());
     else if (name == "--threads") options.threads = std::max(1, std::stoi(value()));
     else if (name == "--capture-limit") options.capture_limit = std::stoi(value());
-    else if (name == "--budget-s") options.budget_s = std::stoi(value());
+    else if (name == "--max-blocks") options.max_blocks = std::stoi(value());
+    else if (name == "--window") options.window = std::max(1, std::stoi(value()));
+    else if (name == "--class-list") options.class_list = value();
     else if (name == "--target") options.target = std::stod(value());
     else if (name == "--explain") options.explain = value();
     else if (name == "--least-yield") options.least_yield = std::stoi(value());
     else if (name == "--solver") options.solver = value();
-    else if (name == "--topup-s") options.topup_s = std::stoi(value());
+    else if (name == "--topup-targets") options.topup_targets = std::stoi(value());
+    else if (name == "--solver-rlimit") options.solver_rlimit = std::stoll(value());
     else usage("unknown option " + name);
   }
   if (options.netlist.empty() || options.liberty.empty() || options.chains.empty() || options.order.empty() ||
@@ -594,10 +598,6 @@ int main(int argc, char **argv) {
       for (; block_number < options.max_blocks; block_number++) {
         if (grading && remaining.empty()) break;
         if (options.capture_limit > 0 && (int)kept_capture.size() >= options.capture_limit) break;
-        if (seconds_since(start) > options.budget_s) {
-          std::printf("generate: time budget of %d s reached\n", options.budget_s);
-          break;
-        }
         std::vector<Pattern> candidates;
         for (int bit = 0; bit < 64; bit++) {
           double weight = weighted ? weights[(block_number + bit) % 5] : 0.5;
@@ -629,7 +629,8 @@ int main(int argc, char **argv) {
       if (grading && !options.solver.empty() && !remaining.empty()) {
         std::vector<int> targets;
         for (int f : remaining)
-          if (untestable_class(design, analysis, list.faults[f]).empty()) targets.push_back(f);
+          if ((int)targets.size() < options.topup_targets && untestable_class(design, analysis, list.faults[f]).empty())
+            targets.push_back(f);
         auto held = holds;
         held.push_back({"scan_en", 0});
         held.push_back({"clk_core", 0});
@@ -638,7 +639,7 @@ int main(int argc, char **argv) {
                                : options.patterns.substr(0, options.patterns.rfind('/'));
         TopUpCount count;
         auto extra = top_up(design, simulator, setup.inputs, held, list.faults, targets, options.solver, work,
-                            options.threads, options.topup_s, options.seed, count);
+                            options.threads, options.solver_rlimit, options.seed, count);
         int found = 0;
         for (size_t begin = 0; begin < extra.size(); begin += 64) {
           std::vector<Pattern> candidates(extra.begin() + begin, extra.begin() + std::min(extra.size(), begin + 64));
@@ -782,8 +783,9 @@ int main(int argc, char **argv) {
     for (auto &pattern : graded) summary.pattern_count[pattern.kind]++;
     summary.seed = options.seed;
     summary.target = options.target;
-    summary.seconds = seconds_since(start);
+    summary.class_list = options.class_list;
     bool pass = write_grade(options.report, design, list, kind_of, analysis, summary);
+    std::printf("grade: %.1f s in all on %d threads\n", seconds_since(start), options.threads);
     return pass ? 0 : 1;
   } catch (const std::exception &error) {
     std::fprintf(stderr, "scan patterns: %s\n", error.what());

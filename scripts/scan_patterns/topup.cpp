@@ -1,6 +1,5 @@
 #include <algorithm>
 #include <atomic>
-#include <chrono>
 #include <functional>
 #include <cstdio>
 #include <fstream>
@@ -310,7 +309,7 @@ std::vector<Pattern> top_up(const Design &design, const Simulator &simulator,
                             const std::vector<std::string> &inputs,
                             const std::vector<std::pair<std::string, int>> &held_ports,
                             const std::vector<Fault> &faults, const std::vector<int> &targets,
-                            const std::string &solver, const std::string &work, int threads, double seconds,
+                            const std::string &solver, const std::string &work, int threads, long long rlimit,
                             uint64_t seed, TopUpCount &count) {
   std::map<int, int> held, input_of;
   for (auto &item : held_ports) held[design.net(item.first)] = item.second;
@@ -323,14 +322,12 @@ std::vector<Pattern> top_up(const Design &design, const Simulator &simulator,
   std::atomic<bool> failed{false};
   std::mutex lock;
   std::atomic<size_t> next{0};
-  auto start = std::chrono::steady_clock::now();
   std::function<void(int)> solve = [&](int thread) {
     std::string path = work + "/topup_" + std::to_string(thread) + ".smt2";
     for (;;) {
       if (failed) return;
       size_t k = next++;
       if (k >= targets.size()) return;
-      if (std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count() > seconds) return;
       Job job = build(design, simulator, inputs, held, input_of, faults[targets[k]]);
       if (job.skipped) {
         std::lock_guard<std::mutex> guard(lock);
@@ -341,10 +338,10 @@ std::vector<Pattern> top_up(const Design &design, const Simulator &simulator,
       }
       {
         std::ofstream file(path);
-        file << job.text;
+        file << "(set-option :rlimit " << rlimit << ")\n" << job.text;
         if (!file) throw Error("cannot write " + path);
       }
-      std::string command = solver + " -T:20 -smt2 " + path + " 2>&1";
+      std::string command = solver + " -smt2 " + path + " 2>&1";
       FILE *pipe = popen(command.c_str(), "r");
       if (!pipe) throw Error("cannot run " + solver);
       std::string output;
@@ -361,8 +358,8 @@ std::vector<Pattern> top_up(const Design &design, const Simulator &simulator,
         continue;
       }
       if (verdict != "sat") {
-        if (status != 0 && verdict.find("timeout") == std::string::npos && verdict != "unknown")
-          throw Error("the solver failed on " + path + ": " + verdict);
+        if (verdict != "unknown")
+          throw Error("the solver failed on " + path + ": " + verdict + " (exit " + std::to_string(status) + ")");
         count.unknown++;
         continue;
       }

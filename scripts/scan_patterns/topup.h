@@ -15,4 +15,4 @@ std::vector<Pattern> top_up(const Design &design, const Simulator &simulator,
                             const std::vector<std::string> &inputs,
                             const std::vector<std::pair<std::string, int>> &held, const std::vector<Fault> &faults,
                             const std::vector<int> &targets, const std::string &solver, const std::string &work,
-                            int threads, double seconds, uint64_t seed, TopUpCount &count);
+                            int threads, long long rlimit, uint64_t seed, TopUpCount &count);
