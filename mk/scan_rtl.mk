@@ -1,7 +1,9 @@
 # SCAN CAPTURE ON THE RTL
 # The expected unload of the first patterns, checked on the RTL with every register set to the
-# pattern's load. A run is stamped by the content of its patterns, the netlist that they name,
-# the RTL and the test, and is repeated only when one of them changes.
+# pattern's load. The memory patterns, which follow the others, run in file order from macros
+# cleared as the memory BIST leaves them, so a count that reaches them runs them. A run is stamped
+# by the content of its patterns, the netlist that they name, the RTL and the test, and is
+# repeated only when one of them changes.
 .PHONY: scan-capture-rtl scan-capture-rtl-ci
 
 SCAN_RTL_PATTERNS ?= build/patterns/$(TOP).patterns

@@ -22,8 +22,12 @@ file delete $work_dir/misses.txt $work_dir/unmapped_flops.txt
 
 # PATTERN FILE
 # Every line must parse. The header ends at the first pattern, and only the first patterns up to
-# the limit are read.
+# the limit are read. Version 2 adds memory patterns, which follow every other pattern and start
+# from the macros as the memory BIST leaves them.
 set file [open $patterns r]
+set version 0
+set memory_init ""
+set memory_patterns 0
 set holds [dict create]
 set input_names {}
 set output_names {}
@@ -47,9 +51,15 @@ while {[gets $file line] >= 0} {
   if {$pattern eq ""} {
     switch -- $keyword {
       format {
-        if {$fields ne {format hcs-scan-patterns 1}} {
-          verdict_fail $test "$where: format is not hcs-scan-patterns 1"
+        if {$version != 0 || ![regexp {^format hcs-scan-patterns ([12])$} $line - version]} {
+          verdict_fail $test "$where: format is not hcs-scan-patterns 1 or 2"
         }
+      }
+      memory-init {
+        if {$version < 2 || $line ne "memory-init bist"} {
+          verdict_fail $test "$where: unparsed memory-init line: $line"
+        }
+        set memory_init bist
       }
       design {
         if {[lindex $fields 1] ne "hcs_chip"} {
@@ -93,10 +103,20 @@ while {[gets $file line] >= 0} {
         dict set cells $chain $position $instance
       }
       pattern {
-        if {[llength $fields] != 3 || [lindex $fields 2] ni {capture reset cs_reset shift}} {
+        lassign $fields - number kind edges
+        if {$kind eq "memory"} {
+          if {$version < 2 || [llength $fields] != 4 || ![string is integer -strict $edges] || $edges < 2} {
+            verdict_fail $test "$where: unparsed pattern line: $line"
+          }
+          if {$memory_init ne "bist"} {
+            verdict_fail $test "$where: a memory pattern in a file without memory-init bist"
+          }
+        } elseif {[llength $fields] != 3 || $kind ni {capture reset cs_reset shift}} {
           verdict_fail $test "$where: unparsed pattern line: $line"
+        } elseif {$memory_patterns > 0} {
+          verdict_fail $test "$where: pattern $number ($kind) follows a memory pattern"
         }
-        set pattern [dict create number [lindex $fields 1] kind [lindex $fields 2]]
+        set pattern [dict create number $number kind $kind edges [expr {$kind eq "memory" ? $edges : 1}]]
       }
       default {
         verdict_fail $test "$where: unparsed header line: $line"
@@ -143,6 +163,9 @@ while {[gets $file line] >= 0} {
         incr shift_patterns
       } else {
         lappend pattern_list $pattern
+      }
+      if {[dict get $pattern kind] eq "memory"} {
+        incr memory_patterns
       }
       set pattern ""
       if {[llength $pattern_list] + $shift_patterns == $pattern_limit} {
@@ -730,7 +753,22 @@ dict for {scope module} $scope_module {
 }
 puts $file "  return count;"
 puts $file "endfunction"
+puts $file ""
+
+# The memory BIST leaves every word of every macro 0, and its last read leaves the read data 0.
+set macros [lsort [dict keys [dict filter $scope_module value kit:RM_IHPSG13_2P_*]]]
+puts $file "localparam int MACRO_COUNT = [llength $macros];"
+puts $file "task automatic clear_memories();"
+foreach scope $macros {
+  set core "dut.$scope.i_SRAM_2P_behavioral_bm_bist"
+  puts $file "  for (int address = 0; address < \$size($core.mem_arr); address++) $core.mem_arr\[address\] = '0;"
+  puts $file "  $core.dr_b_r = '0;"
+}
+puts $file "endtask"
 close $file
+if {$memory_patterns > 0 && [llength $macros] == 0} {
+  verdict_fail $test "the RTL of $design holds no SRAM macro for the memory patterns"
+}
 
 # BENCH DATA
 # Vectors are written most significant bit first, so that bit i of a vector is RTL state bit i,
@@ -769,8 +807,13 @@ proc state_vector {pattern part chain_bits register_bits} {
   return [join [lreverse $bits] ""]
 }
 
+set memory_started 0
 foreach pattern $pattern_list {
-  puts $file "pattern [dict get $pattern number] [dict get $pattern kind]"
+  if {[dict get $pattern kind] eq "memory" && !$memory_started} {
+    puts $file "memory_init"
+    set memory_started 1
+  }
+  puts $file "pattern [dict get $pattern number] [dict get $pattern kind] [dict get $pattern edges]"
   puts $file "inputs [string reverse [string map {X 0} [dict get $pattern inputs]]]"
   puts $file "outputs [string reverse [string tolower [dict get $pattern outputs]]]"
   puts $file "load [state_vector $pattern load $chain_bits $register_bits]"
@@ -809,7 +852,8 @@ if {[llength $misses] > 0} {
   close $file
 }
 set summary "[llength $pattern_list] patterns of $patterns on the RTL of $design\
-  ([expr {$shift_patterns ? "$shift_patterns chain tests left out, " : ""}][dict size $flop_of] flops mapped,\
+  ([expr {$memory_patterns ? "$memory_patterns memory patterns in file order from [llength $macros] macros cleared as\
+  the memory BIST leaves them, " : ""}][expr {$shift_patterns ? "$shift_patterns chain tests left out, " : ""}][dict size $flop_of] flops mapped,\
   [tcl::mathop::+ 0 {*}[dict values $reset_of]] of them inverted,\
   $removed_bits RTL bits without a flop (removed_registers.txt), gate test enables on $gate_enable_pin,\
   out_data\[7:0\] [expr {$chain_output_in_capture ? "from the chains" : "functional"}] in capture)"

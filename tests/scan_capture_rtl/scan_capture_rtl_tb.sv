@@ -69,6 +69,8 @@ module scan_capture_rtl_tb;
   string keyword;
   string kind;
   string number;
+  int    edges;
+  int    memory_patterns = 0;
   int    register_count;
   int    patterns = 0;
   int    failed_patterns = 0;
@@ -155,7 +157,17 @@ module scan_capture_rtl_tb;
       if (keyword == "done") begin
         break;
       end
-      if (keyword != "pattern" || $fscanf(data_file, " %s %s", number, kind) != 2) begin
+
+      // The memory patterns start from the macros as the memory BIST leaves them, and each one
+      // finds the words that those before it wrote.
+      if (keyword == "memory_init") begin
+        if (MACRO_COUNT == 0) begin
+          $fatal(1, "SCAN CAPTURE RTL FAIL: memory patterns, but no macro to clear");
+        end
+        clear_memories();
+        continue;
+      end
+      if (keyword != "pattern" || $fscanf(data_file, " %s %s %d", number, kind, edges) != 3) begin
         $fatal(1, "SCAN CAPTURE RTL FAIL: pattern data has %s where a pattern belongs", keyword);
       end
       read_field("inputs");
@@ -203,12 +215,24 @@ module scan_capture_rtl_tb;
       end
       #10;
 
-      // Capture, or one of the two resets with the clock still
+      // Capture, several capture edges with the inputs held, or one of the two resets with the
+      // clock still
       case (kind)
         "capture": begin
           clk_core = 1'b1;
           #20;
           clk_core = 1'b0;
+        end
+        "memory": begin
+          memory_patterns++;
+          for (int edge_index = 0; edge_index < edges; edge_index++) begin
+            if (edge_index > 0) begin
+              #20;
+            end
+            clk_core = 1'b1;
+            #20;
+            clk_core = 1'b0;
+          end
         end
         "reset": begin
           rst_n = 1'b0;
@@ -261,8 +285,8 @@ module scan_capture_rtl_tb;
     end else if (misses > 0) begin
       $error("SCAN CAPTURE RTL FAIL: %0d misses in %0d of %0d patterns", misses, failed_patterns, patterns);
     end else begin
-      $display("SCAN CAPTURE RTL PASS: %0d patterns, %0d register bits and %0d output bits compared, all equal",
-        patterns, compared_bits, compared_outputs);
+      $display("SCAN CAPTURE RTL PASS: %0d patterns (%0d memory), %0d register bits and %0d output bits compared, all equal",
+        patterns, memory_patterns, compared_bits, compared_outputs);
     end
     $finish;
   end
