@@ -3,7 +3,11 @@ Himlung-HCS scan patterns
 
 Himlung-HCS is tested for stuck-at faults through its eight scan chains.
 Every pattern loads all 12,205 scan flops, applies one event with the chip
-in test mode, strobes the outputs and unloads the flops. The patterns are
+in test mode, strobes the outputs and unloads the flops. From release 1.5
+the last patterns of the file are memory patterns, whose event is several
+capture edges that write a word of every SRAM through port A and read it
+back through port B, so that the functional ports of the ten macros and
+the logic around them are tested too. The patterns are
 generated and graded on the routed netlist by our own three-valued fault
 simulator (``scripts/scan_patterns``, run by ``make scan-patterns``), and a
 few of them are applied serially through the chains of the same netlist in
@@ -29,6 +33,10 @@ Every pattern is applied in three parts at the scan period of 40 ns.
    * ``capture``: one rising edge of ``clk_core`` with ``scan_en`` low.
    * ``reset``: ``rst_n`` pulsed low with ``clk_core`` low.
    * ``cs_reset``: ``spi_cs_n`` pulsed high with ``clk_core`` low.
+   * ``memory``: EDGES rising edges of ``clk_core``, 40 ns apart, with
+     ``scan_en`` low and the pattern's inputs held through all of them.
+     The outputs are strobed once, before the first edge, and the unload
+     holds the state after the last edge.
    * ``shift`` (chain-test file only): one rising edge of ``clk_core``
      with ``scan_en`` left high.
 
@@ -63,6 +71,15 @@ every pattern file as ``hold`` lines.
    * - ``clk_core``
      - 0 but for the shift and capture edges
      -
+
+Before the first memory pattern the tester runs the memory BIST to its end
+in functional mode, which leaves every word of every macro 0, and then
+returns to test mode with no capture edge before the first load. The
+memory patterns follow in file order with no other pattern between them.
+Their expected unloads assume the zeros and the writes of the memory
+patterns before them, so applying one again needs the whole block from the
+BIST on. The test modes note gives the steps (Himlung-HCS test modes,
+section Scan).
 
 The inputs listed in a pattern file's header take the pattern's values in
 the event cycle. While shifting, the serial test below drives them low, but
@@ -108,10 +125,11 @@ Pattern files
 ``make scan-patterns`` writes two files into ``build/patterns`` and copies
 them, with the grade and this note, into ``build/handoff/patterns``:
 
-* ``hcs_chip.patterns`` holds the ``capture``, ``reset`` and ``cs_reset``
-  patterns. Its first six patterns are captures, followed by one reset and
-  one chip-select reset, so that a short run of the first patterns applies
-  every kind.
+* ``hcs_chip.patterns`` holds the ``capture``, ``reset``, ``cs_reset`` and
+  ``memory`` patterns. Its first six patterns are captures, followed by one
+  reset and one chip-select reset, so that a short run of the first
+  patterns applies every single-event kind. The memory patterns stand after
+  every other pattern, in the order in which they must be applied.
 * ``hcs_chip_chain.patterns`` holds the chain test in the same format with
   the kind ``shift``. The shared format names only captures and resets, so
   the chain test has a file of its own, which a reader of the first file
@@ -129,8 +147,11 @@ not compared.
 
    * - Record
      - Meaning
-   * - ``format hcs-scan-patterns 1``
+   * - ``format hcs-scan-patterns 2``
      - first line
+   * - ``memory-init bist``
+     - present when the file holds memory patterns: the memory BIST is run
+       to its end before the first of them (see Tester sequence)
    * - ``design hcs_chip``
      - top module
    * - ``netlist PATH``
@@ -149,7 +170,10 @@ not compared.
        instance is named as in the netlist, without the escape's backslash
        and closing blank
    * - ``pattern NUMBER KIND``
-     - starts a pattern; numbers count from 0 in each file
+     - starts a pattern; numbers count from 0 in each file, through the
+       memory patterns
+   * - ``pattern NUMBER memory EDGES``
+     - starts a memory pattern of EDGES capture edges (2 or more)
    * - ``load K BITS``
      - eight lines; bit i is loaded into position i of chain K
    * - ``inputs BITS``
@@ -162,13 +186,20 @@ not compared.
    * - ``end``
      - ends the pattern
 
+Version 2 differs from version 1 only in the ``memory-init`` record and
+the ``memory`` kind, and the chain-test file is written as version 2 too.
+A reader rejects a file whose format line it does not know, a memory
+pattern in a file without ``memory-init bist``, and any other kind after a
+memory pattern.
+
 When chain K is loaded, the bit for position LENGTH-1 is shifted in first,
 so that after LENGTH edges bit i sits in position i. When it is unloaded,
 position LENGTH-1 appears on the scan output first, then LENGTH-2 and so
 on. A lockup latch adds no shift cycle.
 
-An expected unload bit is ``X`` where the good machine is unknown, mostly
-the flops that capture SRAM read data, which is unknown in test mode.
+An expected unload bit is ``X`` where the good machine is unknown. In the
+single-event patterns these are mostly the flops that capture SRAM read
+data, which those patterns leave unknown.
 
 Grading
 -------
@@ -200,7 +231,15 @@ run with an error.
   latch, so no edge passes.
 * Lockup latch: transparent while GATE_N is low, cleared by RESET_B.
 * Input and output pads pass their signal. Supply pads have no logic.
-* SRAM macro: its inputs go nowhere and its outputs are unknown.
+* SRAM macro, in single-event patterns: its inputs go nowhere and its
+  outputs are unknown.
+* SRAM macro, in memory patterns: as the kit's simulation model of
+  ``RM_IHPSG13_2P_512x32_c2_bm_bist`` at a rising clock. The BIST enable
+  of a side chooses that side's BIST pins. A rising clock with MEN and WEN
+  high writes the word at ADDR in the bits where BM is 1, and one with MEN
+  and REN high reads it to DOUT, which holds until the next read.
+  ``A_DLY`` and ``B_DLY`` are ignored. See Memory patterns for the unknown
+  cases.
 * Spare flops, which are on no chain, start unknown.
 
 Values are 0, 1 or X, 64 patterns a machine word. Each pattern is
@@ -259,10 +298,69 @@ faults of a block by index and the solver's calls by target, and their
 results are gathered in sample order, so the thread count changes nothing
 either. Run times go to ``build/patterns/generate.log`` only.
 
+Memory patterns
+~~~~~~~~~~~~~~~
+
+Once the captures are compacted, the generator builds the memory patterns
+for the faults that are left. Each has three capture edges and, for every
+macro of a group, writes one word through port A at the first edge, reads
+it through port B at the second, and captures the read data in the
+read-data registers at the third, which the unload observes. The solver
+finds the load for a group over the three frames: the write pins (MEN,
+WEN, ADDR, DIN and BM of port A) before the first edge, the read pins
+(MEN, REN and ADDR of port B) before the second, and an open clock to
+every scan flop whose D is ``B_DOUT`` through buffers and inverters
+before the third, with both BIST enables low before the first two. A
+scan flop after a frame takes its data where every clock gate on its
+clock path is open and keeps its value elsewhere, as in the top-up
+formula. The solver is asked first also for no read at the first edge and
+no write at the second, and without those where it cannot meet them. The
+macros are grouped greedily, macro by macro, where two cannot be met in
+one pattern (both sort buffers are read from one enable register pair
+that reads them in turn).
+
+``SCAN_MEMORY_PATTERNS`` (16) addresses are used, each for every group,
+and no address twice. The first two are 0x000 and 0x1FF with data
+0x55555555 and 0xAAAAAAAA, so that every address and data bit takes both
+values, and the later ones have random data. A stuck write address then
+leaves the word that is read at 0 or at an earlier pattern's data, and a
+stuck read address reads such a word.
+
+The sequential simulator runs the whole netlist edge by edge, with the
+good machine and 63 faulty ones in the bits of a word, and carries each
+macro's contents from one memory pattern to the next in file order,
+starting from all zeros. These cases give unknown values:
+
+* ``B_DOUT`` and ``A_DOUT`` at the start of every memory pattern, since
+  the last read of the pattern before is not part of the expected state.
+* A read of a word that the good machine did not write earlier in the same
+  pattern, for the good machine only, so that the expected values never
+  depend on the earlier patterns.
+* A read whose enable or address is unknown, and a read of a word that the
+  other port may write at the same edge, which also makes that word
+  unknown.
+* Every word that a write may reach, in every bit that the mask may
+  enable, where the write's enable or address is unknown. The kit's model
+  skips such a write, but silicon writes some word. A pattern whose good
+  machine may then read such a word is dropped.
+* Every word of a faulty machine whose fault can change what the BIST
+  leaves (any cell that drives a BIST pin of the macro, through registers
+  too, and the macro's BIST pins), and every word of a faulty machine that
+  may write the macro while the chains shift, after every load.
+
+A memory pattern is dropped if no macro reads back its word known in the
+good machine. The grade gives the number of faulty machines in each of the
+last two cases.
+
+Grade
+~~~~~
+
 The grade reads both files back, checks that every expected value is the
 good machine's, and simulates every sampled fault against them. A fault is
 credited to the first kind that detects it, in the order chain test,
-resets, captures.
+resets, captures, memory patterns. For the faults that the memory patterns
+detect, the grade also gives the class that each would take if every
+memory enable were held off, as in release 1.4.
 
 Untestable classes
 ~~~~~~~~~~~~~~~~~~
@@ -286,12 +384,30 @@ with an error.
    * - Spare cells
      - no output of the cell has a load
    * - SRAM macro pins
-     - a pin of a macro whose four memory enables are constant 0
+     - a pin of a macro whose four memory enables are constant 0 (release
+       1.4 and earlier)
+   * - SRAM read data without a load
+     - an output pin of a macro that is on, with no net or no load (port
+       A's read data)
+   * - SRAM pins stuck at their tie value
+     - an input pin of a macro that is on, whose net is constant, stuck at
+       that value
+   * - SRAM delay selects
+     - ``A_DLY`` or ``B_DLY`` of a macro that is on, which set only its
+       internal timing
+   * - SRAM pins that no access uses
+     - on a macro that is on: a pin of a BIST port whose BIST enable is
+       constant 0, write data or mask of a port whose write enable is
+       constant 0, or a read enable of a side whose read data has no load
    * - SRAM read data unknown in test mode
-     - the net is SRAM read data through buffers and inverters only, or the
-       SCE pin of a flop whose D is such a net
+     - the net is read data of a macro that is off, through buffers and
+       inverters only, or the SCE pin of a flop whose D is such a net
    * - Logic feeding only SRAM inputs
-     - every structural path from the site ends at macro inputs
+     - every structural path from the site ends at macro inputs, some of a
+       macro that is off
+   * - Logic feeding only unused SRAM pins
+     - every structural path from the site ends at pins of the class above
+       (SRAM pins that no access uses, or the delay selects)
    * - Reset pins held inactive
      - the net drives RESET_B pins and is constant 1, stuck at 1
    * - Tie cells stuck at their own value
@@ -306,6 +422,11 @@ with an error.
      - unobservable for any other constant
    * - No path to an observed point
      - no structural path to an output or a scan flop
+
+A macro is on when one of its memory enables is not a test-mode constant
+0, as in release 1.5. No class other than the constant ones claims a net
+that reaches a pin of a macro that is on and not in the unused classes,
+since a memory pattern may observe it.
 
 Three-valued logic is monotone, so a cell output that is known while one
 input is X is the same for either value of that input. A fault whose site
@@ -328,7 +449,8 @@ Serial test
 
 ``tests/scan_capture`` applies the first patterns of a file serially to a
 netlist in the simulator with the kit's cell, pad and SRAM models and no
-delays, in the steps given above. It shifts all eight chains at once,
+delays, in the steps given above, and the first memory patterns after a
+run of the memory BIST over SPI. It shifts all eight chains at once,
 compares every unloaded bit and every strobed output that is not ``X``,
 and fails on any mismatch, on a line of the file that it cannot parse, on
 holds other than those it applies, and on a netlist whose scan flops are
@@ -344,21 +466,24 @@ lockup latches with real shifting.
      - Patterns run
    * - ``make scan-capture-final``
      - ``$(LAYOUT_DIR)/final.v``
-     - the first ``SCAN_CAPTURE_COUNT`` (8) of the scan file and the first
-       ``SCAN_CHAIN_TEST_COUNT`` (4) of the chain-test file
+     - the first ``SCAN_CAPTURE_COUNT`` (8) single-event patterns of the
+       scan file and ``SCAN_CAPTURE_MEMORY_COUNT`` (all) of its memory
+       patterns, and the first ``SCAN_CHAIN_TEST_COUNT`` (4) of the
+       chain-test file
    * - ``make scan-capture``
      - ``$(LAYOUT_DIR)/2_place.v``
-     - one capture, a reset and a chip-select reset, and one chain-test
-       pattern, generated on that netlist without a grade
+     - one capture, a reset, a chip-select reset and the first memory
+       pattern, and one chain-test pattern, generated on that netlist
+       without a grade
 
 Results
 -------
 
-The figures below come from ``make scan-patterns scan-capture-final
-SCAN_NETLIST=build/release13/final.v SCAN_CHAIN_DIR=build/release13/reports``
-on 4 threads, where that folder holds the routed netlist and the stitch
-reports of the release 1.3 layout (commit ``f94ee62``). In that netlist
-every clock gate's SCE is driven from ``test_mode``.
+The figures below come from the generator run with the options of ``make
+scan-patterns`` (seed 1, 20,000 faults, the default counts) on 4 threads,
+on the routed netlist and stitch reports of the release 1.5 layout of
+commit ``4c478c9``, in which the functional memory enables follow
+``scan_en`` and the BIST ports are off in test mode.
 
 .. list-table::
    :header-rows: 1
@@ -366,41 +491,65 @@ every clock gate's SCE is driven from ``test_mode``.
    * - Figure
      - Value
    * - Fault population
-     - 424,486 (stuck-at 0 and 1 on 212,243 signal pins)
+     - 422,130 (stuck-at 0 and 1 on 211,065 signal pins)
    * - Sampled, seed 1
      - 20,000
    * - Detected
-     - 17,536: 6,165 by the chain test, 145 by the resets, 11,226 by
-       captures
+     - 18,333: 6,196 by the chain test, 152 by the resets, 11,555 by
+       captures and 430 by memory patterns
    * - Untestable by the classes above
-     - 2,445 (12.2%)
+     - 1,564 (7.8%)
    * - Undetected and not proved
-     - 19 (0.1%), 18 of them with no capture pattern in the solver's
-       model
+     - 103 (0.5%)
    * - Fault coverage
-     - 87.68% (95% interval 87.22% to 88.13%)
+     - 91.67% (95% interval 91.27% to 92.04%)
    * - Test coverage
-     - 99.89% (95% interval 99.83% to 99.93%)
+     - 99.44% (95% interval 99.32% to 99.54%)
    * - Patterns
-     - 940 in the scan file (938 captures, one reset, one chip-select
-       reset), 24.0 MB, and 12 in the chain-test file, 1.2 MB
+     - 1,357 in the scan file (1,323 captures, one reset, one chip-select
+       reset, 32 memory patterns of three edges), and 10 in the chain-test
+       file, 35.4 MB together
    * - Run time
-     - 206 s for generation and grade, 4 threads
+     - 503 s for generation and grade, 4 threads
 
-The fault coverage misses the target of 90.0%. The untestable classes
-alone take 12.2% of the sample, so no pattern set can pass 87.8% on this
-netlist. The largest are the reset pins tied high on the flops without a
-reset (574), the logic that feeds only SRAM inputs (509), the spare cells
-(368), the SRAM pins (353) and the clock-gate enables that ``test_mode``
-masks (288), which the 1.4 netlist opens to capture.
+The memory patterns use 16 addresses in two groups, nine macros in one and
+the second sort buffer alone, since both sort buffers take their read
+enables from one pair of registers that reads them in turn. Every macro
+reads back its word in every pattern of its group. Of the faults that they
+detect, 293 would be logic feeding only SRAM inputs with every memory
+enable held off, 89 SRAM macro pins, 47 SRAM read data, and one is in no
+class. Of the 2,097 faulty machines that the grade runs through them,
+1,025 start with unknown words, because their fault lies in the BIST's
+fan-in, and none may write in shift.
 
-.. code-block:: text
+The SRAM classes of the 1.5 netlist are the macros' tied pins stuck at
+the tie value (108), unused pins (115: the BIST ports, and port B's tied
+write data and mask), port A's unloaded read data (36) and the logic that
+feeds only unused pins (168: the tie cells on those pins, and buffers and
+inverters of the nets that carry the BIST's address and data to the
+macros). The release 1.4 netlist of ``2d1cd10``, on which the memory
+enables are test-mode constants, gives 89.53% with the same generator and
+no memory pattern (see Self-checks).
 
-   scan grade: FAIL, fault coverage 87.68% (87.22 to 88.13) of 20000 sampled faults, test coverage 99.89%, target 90.0%, 952 patterns, on build/release13/final.v in 206 s
-   scan capture: PASS, 8 patterns (capture, cs_reset, reset) of build/patterns/hcs_chip.patterns applied serially through 8 chains, 95848 bits compared, on build/release13/final.v in 9 s
-   scan capture: PASS, 4 patterns (shift) of build/patterns/hcs_chip_chain.patterns applied serially through 8 chains, 48884 bits compared, on build/release13/final.v in 6 s
+The serial test applied the first eight single-event patterns and all 32
+memory patterns of that file to the same netlist, after the memory BIST,
+with the kit's models (``tests/scan_capture`` of ``353a494``): PASS, with
+483,076 bits compared in 30 s.
 
-The grade rose in these steps on the same netlist and sample.
+The undetected faults that no class claims include the read enables and
+memory enables of port B stuck at 0 and the BIST enables stuck at 1. A
+port B that never reads leaves ``B_DOUT`` unknown, since its content
+before the pattern is not part of the expected state, and a fault on a
+BIST pin counts as one that may change what the BIST leaves.
+
+Release 1.3
+~~~~~~~~~~~
+
+On the routed netlist of the release 1.3 layout (commit ``f94ee62``), in
+which every clock gate's SCE is driven from ``test_mode``, the generator
+of that release gave 87.68% fault coverage (87.22% to 88.13%) and 99.89%
+test coverage with 952 patterns, in 206 s on 4 threads. The grade rose in
+these steps on that netlist and sample.
 
 .. list-table::
    :header-rows: 1
@@ -425,14 +574,33 @@ The grade rose in these steps on the same netlist and sample.
      - 952
      - 87.68%
 
-The serial test also passed on the last six captures of the scan file,
-which come from the solver, renumbered into a file of their own (71,406
-bits compared).
-
 Self-checks
 ~~~~~~~~~~~
 
-Each check was seen to fail once on a bad input:
+These checks of release 1.5 were run with the generator of this note on
+the netlists named:
+
+* On the release 1.4 netlist (``2d1cd10``), where ``test_mode`` holds
+  every memory enable low, the generator makes no memory pattern, puts
+  338, 520 and 68 faults in the classes SRAM macro pins, logic feeding
+  only SRAM inputs and SRAM read data as in release 1.4, and the grade
+  fails at 89.53% with exit 1.
+* On a copy of the 1.5 netlist with ``A_ADDR[3]`` of frame bank 3 tied
+  high, the grade of the 1.5 scan file stops with exit 2 and names the
+  eight memory patterns whose expected values that netlist does not give.
+  They are those of the nine-macro group at the eight addresses with bit 3
+  low, where the faulty bank writes another word and reads back one that
+  the pattern did not write.
+* The reader stops with exit 2 on copies of the 1.5 scan file with the
+  format line ``format hcs-scan-patterns 3``, without the ``memory-init``
+  line, and with the last memory pattern moved to the front.
+* Runs on 2 threads (1,031 s) and on 4 threads (503 s) on the 1.5
+  netlist, with other runs on the machine, wrote byte-identical pattern
+  files, grade and class list (the scan file's SHA-256 begins
+  ``2f312a1c``).
+
+The checks below were run on the release 1.3 file, and each was seen to
+fail once on a bad input:
 
 * The fault simulator stops with exit 2 on a netlist with one cell renamed
   to an unknown type, on a netlist line with a stray character, and on a

@@ -203,18 +203,104 @@ Analysis analyse(const Design &design, const Simulator &simulator) {
     if (design.net(name) >= 0) clocks.push_back(design.net(name));
   forward(design, analysis.functional_clock, clocks);
 
-  analysis.feeds_sram.assign(design.nets.size(), 0);
   analysis.reset_pin.assign(design.nets.size(), 0);
   for (auto &gate : design.gates) {
     const CellType &type = design.types[gate.type];
+    for (size_t p = 0; p < gate.in.size(); p++)
+      if (gate.in[p] >= 0 && type.inputs[p] == "RESET_B") analysis.reset_pin[gate.in[p]] = 1;
+  }
+  backward(design, analysis.reset_pin);
+
+  // SRAM PINS
+  // A macro is on when one of its memory enables is free in test mode. On such a macro a pin
+  // is unused when the model ignores it (the delay selects), when it belongs to a BIST port
+  // whose BIST enable is constant 0, when it is write data or mask of a port whose write enable
+  // is constant 0, or when it is a read enable of a side whose read data has no load.
+  analysis.memory_on.assign(design.gates.size(), 0);
+  analysis.unused_pin.assign(design.gates.size(), {});
+  for (size_t g = 0; g < design.gates.size(); g++) {
+    const Gate &gate = design.gates[g];
+    const CellType &type = design.types[gate.type];
+    if (type.kind != Kind::Sram) continue;
+    auto pin_net = [&](const std::string &name) {
+      auto it = std::find(type.inputs.begin(), type.inputs.end(), name);
+      return it == type.inputs.end() ? -2 : gate.in[it - type.inputs.begin()];
+    };
+    for (const char *name : {"A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN"}) {
+      int net = pin_net(name);
+      if (net == -1 || (net >= 0 && analysis.constant[net] != 0)) analysis.memory_on[g] = 1;
+    }
+    std::map<std::string, bool> side_loaded = {{"A_", false}, {"B_", false}};
+    for (size_t o = 0; o < gate.out.size(); o++) {
+      int net = gate.out[o];
+      bool loaded = net >= 0 && (!design.nets[net].loads.empty() || simulator.is_output[net]);
+      if (loaded) side_loaded[type.outputs[o].substr(0, 2)] = true;
+    }
+    analysis.unused_pin[g].assign(type.inputs.size(), !analysis.memory_on[g]);
+    if (!analysis.memory_on[g]) continue;
+    for (size_t p = 0; p < type.inputs.size(); p++) {
+      const std::string &name = type.inputs[p];
+      std::string port = name.substr(0, name.compare(0, 7, "A_BIST_") == 0 || name.compare(0, 7, "B_BIST_") == 0 ? 7 : 2);
+      std::string function = name.substr(port.size());
+      if (function == "DLY") analysis.unused_pin[g][p] = 1;
+      if (port.size() == 7 && function != "EN") {
+        int select = pin_net(port + "EN");
+        if (select >= 0 && analysis.constant[select] == 0) analysis.unused_pin[g][p] = 1;
+      }
+      if (function.compare(0, 3, "DIN") == 0 || function.compare(0, 2, "BM") == 0) {
+        int enable = pin_net(port + "WEN");
+        if (enable >= 0 && analysis.constant[enable] == 0) analysis.unused_pin[g][p] = 1;
+      }
+      if (function == "REN" && !side_loaded[port.substr(0, 2)]) analysis.unused_pin[g][p] = 1;
+    }
+  }
+
+  analysis.feeds_sram.assign(design.nets.size(), 0);
+  analysis.feeds_sram_off.assign(design.nets.size(), 0);
+  analysis.feeds_used_sram.assign(design.nets.size(), 0);
+  for (size_t g = 0; g < design.gates.size(); g++) {
+    const Gate &gate = design.gates[g];
+    if (design.types[gate.type].kind != Kind::Sram) continue;
     for (size_t p = 0; p < gate.in.size(); p++) {
       if (gate.in[p] < 0) continue;
-      if (type.kind == Kind::Sram) analysis.feeds_sram[gate.in[p]] = 1;
-      if (type.inputs[p] == "RESET_B") analysis.reset_pin[gate.in[p]] = 1;
+      analysis.feeds_sram[gate.in[p]] = 1;
+      if (!analysis.memory_on[g]) analysis.feeds_sram_off[gate.in[p]] = 1;
+      else if (!analysis.unused_pin[g][p]) analysis.feeds_used_sram[gate.in[p]] = 1;
     }
   }
   backward(design, analysis.feeds_sram);
+  backward(design, analysis.feeds_sram_off);
+  backward(design, analysis.feeds_used_sram);
 
+  analysis.always_unknown.assign(design.nets.size(), 0);
+  std::vector<int> stack;
+  for (size_t g = 0; g < design.gates.size(); g++) {
+    const Gate &gate = design.gates[g];
+    if (design.types[gate.type].kind != Kind::Sram || analysis.memory_on[g]) continue;
+    for (int net : gate.out)
+      if (net >= 0 && !analysis.always_unknown[net]) analysis.always_unknown[net] = 1, stack.push_back(net);
+  }
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    for (auto &load : design.nets[net].loads) {
+      const Gate &gate = design.gates[load.first];
+      if (!combinational(design.types[gate.type].kind) || gate.in.size() != 1) continue;
+      for (int out : gate.out)
+        if (out >= 0 && !analysis.always_unknown[out]) analysis.always_unknown[out] = 1, stack.push_back(out);
+    }
+  }
+  return analysis;
+}
+
+Analysis memories_off(const Design &design, Analysis analysis) {
+  for (size_t g = 0; g < design.gates.size(); g++) {
+    if (design.type_of((int)g).kind != Kind::Sram) continue;
+    analysis.memory_on[g] = 0;
+    std::fill(analysis.unused_pin[g].begin(), analysis.unused_pin[g].end(), 1);
+  }
+  std::fill(analysis.feeds_used_sram.begin(), analysis.feeds_used_sram.end(), 0);
+  analysis.feeds_sram_off = analysis.feeds_sram;
   analysis.always_unknown.assign(design.nets.size(), 0);
   std::vector<int> stack;
   for (auto &gate : design.gates)
@@ -231,7 +317,6 @@ Analysis analyse(const Design &design, const Simulator &simulator) {
         if (out >= 0 && !analysis.always_unknown[out]) analysis.always_unknown[out] = 1, stack.push_back(out);
     }
   }
-  backward(design, analysis.reset_pin);
   return analysis;
 }
 
@@ -246,13 +331,17 @@ std::string untestable_class(const Design &design, const Analysis &analysis, con
     if (net >= 0 && (!design.nets[net].loads.empty() || analysis.observed_any[net])) spare = false;
   if (spare) return "spare cells";
   if (type.kind == Kind::Sram) {
-    for (size_t p = 0; p < type.inputs.size(); p++) {
-      const std::string &name = type.inputs[p];
-      if (name.size() >= 3 && name.compare(name.size() - 3, 3, "MEN") == 0 &&
-          (gate.in[p] < 0 || analysis.constant[gate.in[p]] != 0))
-        return "";
+    if (!analysis.memory_on[fault.gate]) return "SRAM macro pins";
+    if (fault.output) {
+      int net = gate.out[fault.pin];
+      return net < 0 || design.nets[net].loads.empty() ? "SRAM read data without a load" : "";
     }
-    return "SRAM macro pins";
+    int net = gate.in[fault.pin];
+    if (net >= 0 && analysis.constant[net] == fault.value) return "SRAM pins stuck at their tie value";
+    const std::string &name = type.inputs[fault.pin];
+    if (name == "A_DLY" || name == "B_DLY") return "SRAM delay selects";
+    if (analysis.unused_pin[fault.gate][fault.pin]) return "SRAM pins that no access uses";
+    return "";
   }
   int net = fault.output ? gate.out[fault.pin] : gate.in[fault.pin];
   if (fault.output && (net < 0 || !analysis.observed_any[net])) {
@@ -267,7 +356,8 @@ std::string untestable_class(const Design &design, const Analysis &analysis, con
     return "SRAM read data unknown in test mode";
   int constant = analysis.constant[net];
   bool observed = fault.output ? analysis.observed[net] : analysis.pin_observed[fault.gate][fault.pin];
-  if (analysis.functional_clock[net] && (!observed || constant == fault.value)) return "unselected functional clocks";
+  if (analysis.functional_clock[net] && ((!observed && !analysis.feeds_used_sram[net]) || constant == fault.value))
+    return "unselected functional clocks";
   if (constant >= 0 && constant == fault.value) {
     if (analysis.reset_pin[net] && constant == 1) return "reset pins held inactive";
     if (is_tie(design, fault.gate) || (design.nets[net].driver >= 0 && is_tie(design, design.nets[net].driver)))
@@ -275,8 +365,12 @@ std::string untestable_class(const Design &design, const Analysis &analysis, con
     return "stuck at a test-mode constant";
   }
   if (observed) return "";
+  // A memory pattern can observe a net that reaches a used pin of a macro that is on.
+  if (analysis.feeds_used_sram[net]) return "";
   bool any = fault.output ? analysis.observed_any[net] : analysis.pin_observed_any[fault.gate][fault.pin];
-  if (!any) return analysis.feeds_sram[net] ? "logic feeding only SRAM inputs" : "no path to an observed point";
+  if (!any && analysis.feeds_sram[net])
+    return analysis.feeds_sram_off[net] ? "logic feeding only SRAM inputs" : "logic feeding only unused SRAM pins";
+  if (!any) return "no path to an observed point";
   bool open = fault.output ? analysis.observed_open[net] : analysis.pin_observed_open[fault.gate][fault.pin];
   if (open) return "clock-gate enables masked by the test enable";
   return "blocked by a test-mode constant";
@@ -304,7 +398,21 @@ const std::map<std::string, std::string> arguments = {
     {"unselected functional clocks",
      "the site lies in the fan-out of clk_link or spi_sclk, held at 0, and is stuck at 0 or cut from every "
      "observed point by a test-mode constant (the clock muxes select clk_core)"},
-    {"logic feeding only SRAM inputs", "every structural path from the site ends at SRAM macro inputs"},
+    {"logic feeding only SRAM inputs",
+     "every structural path from the site ends at SRAM macro inputs, some of them on a macro whose memory enables are "
+     "all test-mode constant 0"},
+    {"logic feeding only unused SRAM pins",
+     "every structural path from the site ends at SRAM pins that no access uses (see SRAM pins that no access uses)"},
+    {"SRAM read data without a load", "the macro's output pin has no net or a net without loads (port A's read data)"},
+    {"SRAM pins stuck at their tie value",
+     "the pin's net is a test-mode constant (a tie cell) and the fault holds it at that value"},
+    {"SRAM pins that no access uses",
+     "the pin belongs to a BIST port whose BIST enable is a test-mode constant 0, so the macro never selects it, or "
+     "it is write data or mask of a port whose write enable is constant 0, or the read enable of a side whose read "
+     "data has no load"},
+    {"SRAM delay selects",
+     "A_DLY and B_DLY set the macro's internal timing only; the simulation model ignores them and no stuck-at "
+     "pattern can see them"},
     {"no path to an observed point", "no structural path leads from the site to a port or a scan flop"},
     {"clock-gate enables masked by the test enable",
      "every path from the site passes a clock gate's GATE while its SCE is a test-mode constant 1, so "
@@ -337,7 +445,7 @@ std::string fault_name(const Design &design, const Fault &fault) {
 bool write_grade(const std::string &path, const Design &design, const FaultList &list,
                  const std::vector<int> &kind_of, const Analysis &analysis, const GradeSummary &summary) {
   size_t sampled = list.faults.size();
-  size_t by_kind[4] = {0, 0, 0, 0};
+  size_t by_kind[kKinds] = {0, 0, 0, 0, 0};
   std::map<std::string, size_t> classes;
   std::vector<std::string> contradictions, open_faults;
   std::map<std::string, size_t> open_by_cell;
@@ -359,7 +467,7 @@ bool write_grade(const std::string &path, const Design &design, const FaultList 
       open_by_cell[type.name + "/" + (fault.output ? type.outputs[fault.pin] : type.inputs[fault.pin])]++;
     }
   }
-  size_t detected = by_kind[0] + by_kind[1] + by_kind[2] + by_kind[3];
+  size_t detected = by_kind[0] + by_kind[1] + by_kind[2] + by_kind[3] + by_kind[4];
   size_t untestable = 0;
   for (auto &item : classes) untestable += item.second;
   auto fault_interval = wilson((double)detected, (double)sampled);
@@ -368,7 +476,7 @@ bool write_grade(const std::string &path, const Design &design, const FaultList 
   double test_coverage = sampled > untestable ? 100.0 * detected / (sampled - untestable) : 0;
   bool pass = sampled > 0 && contradictions.empty() && fault_coverage >= summary.target;
   int total_patterns = summary.pattern_count[0] + summary.pattern_count[1] + summary.pattern_count[2] +
-                       summary.pattern_count[3];
+                       summary.pattern_count[3] + summary.pattern_count[4];
 
   char line[512];
   std::string text;
@@ -378,9 +486,10 @@ bool write_grade(const std::string &path, const Design &design, const FaultList 
   };
   add("# Written by scripts/scan_patterns (make scan-patterns).\n");
   add("netlist %s\n", summary.netlist.c_str());
-  add("patterns %s: %d (%d capture, %d reset, %d cs_reset, %d chain test), %zu bytes\n",
+  add("patterns %s: %d (%d capture, %d reset, %d cs_reset, %d memory, %d chain test), %zu bytes\n",
       summary.patterns_path.c_str(), total_patterns, summary.pattern_count[CAPTURE], summary.pattern_count[RESET],
-      summary.pattern_count[CS_RESET], summary.pattern_count[SHIFT], summary.pattern_bytes);
+      summary.pattern_count[CS_RESET], summary.pattern_count[MEMORY], summary.pattern_count[SHIFT],
+      summary.pattern_bytes);
   add("\nfaults\n");
   add("  population     %8zu  stuck-at 0 and 1 on every signal pin\n", list.population);
   add("  sampled        %8zu  seed %llu\n", sampled, (unsigned long long)summary.seed);
@@ -389,6 +498,7 @@ bool write_grade(const std::string &path, const Design &design, const FaultList 
   add("    reset        %8zu  (rst_n %zu, spi_cs_n %zu)\n", by_kind[RESET] + by_kind[CS_RESET], by_kind[RESET],
       by_kind[CS_RESET]);
   add("    capture      %8zu\n", by_kind[CAPTURE]);
+  add("    memory       %8zu\n", by_kind[MEMORY]);
   add("  undetected     %8zu\n", sampled - detected);
   add("    untestable   %8zu\n", untestable);
   add("    not proved   %8zu\n", sampled - detected - untestable);
@@ -397,6 +507,14 @@ bool write_grade(const std::string &path, const Design &design, const FaultList 
     auto found = classes.find(item.first);
     add("  %-46s %6zu  %s\n", item.first.c_str(), found == classes.end() ? (size_t)0 : found->second,
         item.second.c_str());
+  }
+  if (summary.pattern_count[MEMORY]) {
+    add("\nmemory patterns\n");
+    add("  faulty machines simulated %zu, of which %zu start with unknown words, as their fault may change what "
+        "the BIST leaves, and %zu may write a macro while the chains shift, so their words are unknown after every "
+        "load\n", summary.memory.simulated, summary.memory.unknown_after_bist, summary.memory.written_in_shift);
+    add("\ndetected by memory patterns, by the class that they take with every memory enable held off\n");
+    for (auto &item : summary.memory_by_class) add("  %-46s %6zu\n", item.first.c_str(), item.second);
   }
   add("\ncoverage\n");
   add("  fault coverage %6.2f%%  95%% interval %.2f%% to %.2f%%  (detected / sampled)\n", fault_coverage,

@@ -1,5 +1,6 @@
 #pragma once
 
+#include "memory.h"
 #include "sim.h"
 
 struct FaultList {
@@ -18,17 +19,25 @@ struct Analysis {
   std::vector<std::vector<char>> pin_observed, pin_observed_open, pin_observed_any;  // by gate and input
   std::vector<char> functional_clock;   // by net: reached from clk_link or spi_sclk
   std::vector<char> feeds_sram;         // by net: reaches an SRAM input
+  std::vector<char> feeds_sram_off;     // by net: reaches an input of a macro that is off
+  std::vector<char> feeds_used_sram;    // by net: reaches an SRAM input that a write or read uses
+  std::vector<char> memory_on;          // by gate: an SRAM with a memory enable that is not constant 0
+  std::vector<std::vector<char>> unused_pin;  // by gate and input, for SRAMs: no access uses the pin
   std::vector<char> reset_pin;          // by net: drives a RESET_B pin
   std::vector<char> always_unknown;     // by net: SRAM read data through buffers and inverters
 };
 
 Analysis analyse(const Design &design, const Simulator &simulator);
+// The same analysis as if every memory enable were held off, as in the 1.4 netlist.
+Analysis memories_off(const Design &design, Analysis analysis);
 std::string untestable_class(const Design &design, const Analysis &analysis, const Fault &fault);
 
 struct GradeSummary {
   std::string netlist, patterns_path;
   size_t pattern_bytes = 0;
-  int pattern_count[4] = {0, 0, 0, 0};
+  int pattern_count[kKinds] = {0, 0, 0, 0, 0};
+  std::map<std::string, size_t> memory_by_class;
+  MemoryStats memory;  // detected by memory patterns, by class with the memories off
   uint64_t seed = 1;
   double target = 90.0;
   std::string class_list;  // one line a classed fault, if set

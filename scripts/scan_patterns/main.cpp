@@ -10,6 +10,7 @@
 #include <thread>
 
 #include "classify.h"
+#include "memory.h"
 #include "topup.h"
 #include "sim.h"
 
@@ -29,6 +30,7 @@ struct Options {
   int max_blocks = 4000;     // random and weighted blocks together
   int topup_targets = 2000;  // faults given to the solver, in sample order
   long long solver_rlimit = 20000000;
+  int memory_patterns = 16;
   double target = 90.0;
 };
 
@@ -36,7 +38,7 @@ struct Options {
   throw Error(message + "\nusage: scan_patterns --netlist V --liberty LIB[,LIB...] --chains TXT --order TXT "
               "--patterns FILE --chain-patterns FILE [--generate] [--report TXT] [--seed N] [--faults N] [--threads N] "
               "[--capture-limit N] [--max-blocks N] [--window N] [--least-yield N] [--solver z3] [--topup-targets N] "
-              "[--solver-rlimit N] [--class-list TSV] [--target PERCENT]");
+              "[--solver-rlimit N] [--memory-patterns N] [--class-list TSV] [--target PERCENT]");
 }
 
 Options parse_options(int argc, char **argv) {
@@ -65,6 +67,7 @@ Options parse_options(int argc, char **argv) {
     else if (name == "--max-blocks") options.max_blocks = std::stoi(value());
     else if (name == "--window") options.window = std::max(1, std::stoi(value()));
     else if (name == "--class-list") options.class_list = value();
+    else if (name == "--memory-patterns") options.memory_patterns = std::stoi(value());
     else if (name == "--target") options.target = std::stod(value());
     else if (name == "--explain") options.explain = value();
     else if (name == "--least-yield") options.least_yield = std::stoi(value());
@@ -267,6 +270,8 @@ uint8_t bit_of(V value, int bit) {
 
 void fill_expected(const Design &design, const Setup &setup, const Simulator &simulator,
                    std::vector<Pattern> &patterns) {
+  for (auto &pattern : patterns)
+    if (pattern.kind == MEMORY) throw Error("a memory pattern among single-event patterns");
   Good good;
   for (size_t start = 0; start < patterns.size(); start += 64) {
     std::vector<const Pattern *> group;
@@ -282,6 +287,18 @@ void fill_expected(const Design &design, const Setup &setup, const Simulator &si
         pattern.outputs[i] = bit_of(good.q[design.net(setup.outputs[i])], bit);
     }
   }
+}
+
+// Memory patterns are simulated in file order by the sequential simulator, the others in
+// blocks of 64.
+void fill_expected_all(const Design &design, const Setup &setup, const Simulator &simulator,
+                       const MemorySimulator &memory, std::vector<Pattern> &patterns) {
+  std::vector<Pattern> single, sequential;
+  for (auto &pattern : patterns) (pattern.kind == MEMORY ? sequential : single).push_back(pattern);
+  fill_expected(design, setup, simulator, single);
+  memory.expect(sequential);
+  size_t a = 0, b = 0;
+  for (auto &pattern : patterns) pattern = pattern.kind == MEMORY ? sequential[b++] : single[a++];
 }
 
 // FAULT SIMULATION
@@ -313,7 +330,9 @@ void write_patterns(const std::string &path, const std::string &netlist, const D
                     const std::vector<Pattern> &patterns) {
   std::ofstream file(path);
   if (!file) throw Error("cannot write " + path);
-  file << "format hcs-scan-patterns 1\n";
+  bool memory = std::any_of(patterns.begin(), patterns.end(), [](const Pattern &p) { return p.kind == MEMORY; });
+  file << "format hcs-scan-patterns 2\n";
+  if (memory) file << "memory-init bist\n";
   file << "design " << design.top << "\n";
   file << "netlist " << netlist << "\n";
   for (auto &hold : holds) file << "hold " << hold.first << " " << hold.second << "\n";
@@ -330,7 +349,9 @@ void write_patterns(const std::string &path, const std::string &netlist, const D
       file << "cell " << k << " " << i << " " << design.gates[setup.chains[k].flops[i]].name << "\n";
   for (size_t n = 0; n < patterns.size(); n++) {
     const Pattern &pattern = patterns[n];
-    file << "pattern " << n << " " << kind_names[pattern.kind] << "\n";
+    file << "pattern " << n << " " << kind_names[pattern.kind];
+    if (pattern.kind == MEMORY) file << " " << pattern.edges;
+    file << "\n";
     size_t offset = 0;
     for (size_t k = 0; k < setup.chains.size(); k++) {
       file << "load " << k << " " << bits_text(pattern.load, offset, setup.chains[k].length) << "\n";
@@ -370,7 +391,8 @@ std::vector<Pattern> read_patterns(const std::string &path, const Design &design
   size_t cells = 0;
   Pattern *current = nullptr;
   std::vector<int> loads, unloads;
-  bool seen_format = false, seen_inputs = false, seen_outputs = false;
+  bool seen_format = false, seen_inputs = false, seen_outputs = false, memory_init = false;
+  int version = 0;
   auto where = [&]() { return path + ":" + std::to_string(number); };
   while (std::getline(file, line)) {
     number++;
@@ -378,10 +400,15 @@ std::vector<Pattern> read_patterns(const std::string &path, const Design &design
     auto fields = words(line);
     const std::string &key = fields[0];
     if (key == "format") {
-      if (fields.size() != 3 || fields[1] != "hcs-scan-patterns" || fields[2] != "1") throw Error(where() + ": unknown format");
+      if (seen_format || fields.size() != 3 || fields[1] != "hcs-scan-patterns" || (fields[2] != "1" && fields[2] != "2"))
+        throw Error(where() + ": unknown format");
+      version = std::stoi(fields[2]);
       seen_format = true;
     } else if (!seen_format) {
       throw Error(where() + ": no format line first");
+    } else if (key == "memory-init" && !current && patterns.empty()) {
+      if (version < 2 || fields.size() != 2 || fields[1] != "bist") throw Error(where() + ": unknown memory-init");
+      memory_init = true;
     } else if (key == "design" || key == "netlist" || key == "hold") {
       if (key == "design" && (fields.size() != 2 || fields[1] != design.top)) throw Error(where() + ": another design");
     } else if (key == "inputs" && !current) {
@@ -406,12 +433,21 @@ std::vector<Pattern> read_patterns(const std::string &path, const Design &design
     } else if (key == "pattern") {
       if (current) throw Error(where() + ": pattern without end");
       if (!seen_inputs || !seen_outputs || cells != setup.scan.size()) throw Error(where() + ": header incomplete");
-      if (fields.size() != 3 || std::stoul(fields[1]) != patterns.size()) throw Error(where() + ": pattern out of order");
+      if (fields.size() < 3 || std::stoul(fields[1]) != patterns.size()) throw Error(where() + ": pattern out of order");
+      auto kind = std::find(kind_names, kind_names + kKinds, fields[2]);
+      if (kind == kind_names + kKinds) throw Error(where() + ": unknown kind " + fields[2]);
+      bool memory = kind - kind_names == MEMORY;
+      if (fields.size() != (memory ? 4u : 3u)) throw Error(where() + ": unparsed line");
+      if (memory && (version < 2 || !memory_init)) throw Error(where() + ": memory pattern without memory-init bist");
+      if (!memory && !patterns.empty() && patterns.back().kind == MEMORY)
+        throw Error(where() + ": " + fields[2] + " pattern after a memory pattern");
       patterns.emplace_back();
       current = &patterns.back();
-      auto kind = std::find(kind_names, kind_names + 4, fields[2]);
-      if (kind == kind_names + 4) throw Error(where() + ": unknown kind " + fields[2]);
       current->kind = (int)(kind - kind_names);
+      if (memory) {
+        current->edges = std::stoi(fields[3]);
+        if (current->edges < 2) throw Error(where() + ": a memory pattern needs two edges or more");
+      }
       current->load.assign(setup.scan.size(), 2);
       current->unload.assign(setup.scan.size(), 2);
       loads.assign(setup.chains.size(), 0);
@@ -498,6 +534,7 @@ void check_chain_shift(const Setup &setup, const Pattern &pattern) {
 }  // namespace
 
 int main(int argc, char **argv) {
+  std::setvbuf(stdout, nullptr, _IOLBF, 0);
   try {
     auto start = std::chrono::steady_clock::now();
     Options options = parse_options(argc, argv);
@@ -520,6 +557,18 @@ int main(int argc, char **argv) {
     std::printf("faults: population %zu, sampled %zu (seed %llu)\n", list.population, list.faults.size(),
                 (unsigned long long)options.seed);
     Analysis analysis = analyse(design, simulator);
+    auto macros = find_macros(design, simulator, analysis.memory_on);
+    std::vector<int> input_nets;
+    for (auto &name : setup.inputs) input_nets.push_back(design.net(name));
+    std::vector<std::pair<int, int>> held_nets;
+    for (auto &hold : holds) held_nets.push_back({design.net(hold.first), hold.second});
+    for (const char *constant : {"<zero>", "<one>"})
+      if (design.net(constant) >= 0) held_nets.push_back({design.net(constant), constant[1] == 'o'});
+    MemorySimulator memory(design, simulator, macros, input_nets, held_nets);
+    std::vector<int> active;
+    for (size_t m = 0; m < macros.size(); m++)
+      if (macros[m].on) active.push_back((int)m);
+    std::printf("memories: %zu macros, %zu with a memory enable free in test mode\n", macros.size(), active.size());
 
     // One instance's pins with their constants and observability, for looking into a fault.
     if (!options.explain.empty()) {
@@ -695,6 +744,140 @@ int main(int argc, char **argv) {
       if (options.capture_limit > 0 && (int)kept_capture.size() > options.capture_limit)
         kept_capture.resize(options.capture_limit);
 
+      // MEMORY PATTERNS
+      // Each pattern writes one word of every macro through port A at the first edge, reads it
+      // through port B at the second and captures the read data at the third. Addresses are new
+      // in every pattern, and the first two patterns put both values on every address and data
+      // bit. The solver prefers no read at the first edge and no write at the second.
+      std::vector<Pattern> sequential;
+      if (!active.empty() && options.memory_patterns > 0) {
+        std::string work = options.patterns.find('/') == std::string::npos
+                               ? "."
+                               : options.patterns.substr(0, options.patterns.rfind('/'));
+        auto held = holds;
+        held.push_back({"scan_en", 0});
+        held.push_back({"clk_core", 0});
+        auto objectives_for = [&](const std::vector<int> &which, int address, const std::vector<uint32_t> &data,
+                                  bool soft) {
+          std::vector<Objective> list;
+          for (int m : which) {
+            const Macro &macro = macros[m];
+            const Gate &gate = design.gates[macro.gate];
+            auto want = [&](int pin, int frame, int value) {
+              if (pin >= 0 && gate.in[pin] >= 0) list.push_back({gate.in[pin], -1, frame, value});
+            };
+            for (int frame = 0; frame < 2; frame++) want(macro.bist_enable[0], frame, 0), want(macro.bist_enable[1], frame, 0);
+            want(macro.enable[0], 0, 1), want(macro.write[0], 0, 1);
+            for (int i = 0; i < kAddressBits; i++) want(macro.address[0][i], 0, address >> i & 1);
+            for (int i = 0; i < kDataBits; i++) want(macro.data[0][i], 0, data[m] >> i & 1), want(macro.mask[0][i], 0, 1);
+            want(macro.enable[2], 1, 1), want(macro.read[2], 1, 1);
+            for (int i = 0; i < kAddressBits; i++) want(macro.address[2][i], 1, address >> i & 1);
+            for (int flop : macro.capture_flops) list.push_back({-1, flop, 2, 1});
+            if (soft) want(macro.enable[2], 0, 0), want(macro.enable[0], 1, 0);
+          }
+          return list;
+        };
+        // Macros whose objectives conflict (two buffers that one register pair reads in turn, say)
+        // go to separate patterns. The groups are found greedily, macro by macro, for the first
+        // address and kept for the others while the solver meets them.
+        std::vector<std::vector<int>> groups;
+        std::string path = work + "/memory.smt2";
+        for (int number = 0; number < options.memory_patterns; number++) {
+          int step = number / 2, reversed = 0;
+          for (int i = 0; i < kAddressBits; i++) reversed |= (step >> i & 1) << (kAddressBits - 1 - i);
+          int address = number % 2 ? (kWords - 1) ^ reversed : reversed;
+          std::vector<uint32_t> data(macros.size());
+          for (auto &word : data) word = number < 2 ? (number ? 0xaaaaaaaau : 0x55555555u) : (uint32_t)random();
+          auto solve = [&](const std::vector<int> &which, Pattern &pattern) {
+            std::string verdict;
+            for (bool soft : {true, false}) {
+              if (justify(design, simulator, setup.inputs, held, objectives_for(which, address, data, soft),
+                          options.solver, path, options.solver_rlimit, random, pattern, verdict))
+                return true;
+            }
+            return false;
+          };
+          if (groups.empty()) groups.push_back(active);
+          std::vector<std::vector<int>> next;
+          for (auto &group : groups) {
+            Pattern pattern;
+            if (solve(group, pattern)) {
+              next.push_back(group);
+              pattern.kind = MEMORY;
+              pattern.edges = 3;
+              sequential.push_back(pattern);
+              continue;
+            }
+            std::vector<int> left = group;
+            while (!left.empty()) {
+              std::vector<int> taken, rest;
+              Pattern best;
+              for (int m : left) {
+                auto trial = taken;
+                trial.push_back(m);
+                Pattern attempt;
+                if (solve(trial, attempt)) taken = trial, best = attempt;
+                else rest.push_back(m);
+              }
+              if (taken.empty()) {
+                std::printf("generate: memory pattern at address 0x%03x: no pattern for macro %s\n", address,
+                            design.gates[macros[left[0]].gate].name.c_str());
+                rest.erase(rest.begin());
+              } else {
+                next.push_back(taken);
+                best.kind = MEMORY;
+                best.edges = 3;
+                sequential.push_back(best);
+              }
+              left.swap(rest);
+            }
+          }
+          groups.swap(next);
+          std::string sizes;
+          for (auto &group : groups) sizes += (sizes.empty() ? "" : "+") + std::to_string(group.size());
+          std::printf("generate: memory patterns at address 0x%03x for groups of %s macros (%.0f s)\n", address,
+                      sizes.c_str(), seconds_since(start));
+        }
+
+        // A pattern whose good machine may read a word that a write left unknown is dropped, the
+        // first one first, and so is a pattern in which no macro reads back its word.
+        std::vector<std::vector<MacroTrace>> traces;
+        for (;;) {
+          memory.expect(sequential, &traces);
+          size_t k = 0;
+          while (k < sequential.size() &&
+                 std::none_of(traces[k].begin(), traces[k].end(), [](const MacroTrace &t) { return t.read_unknown; }))
+            k++;
+          if (k == sequential.size()) break;
+          std::printf("generate: memory pattern %zu dropped, as it may read a word left unknown\n", k);
+          sequential.erase(sequential.begin() + k);
+        }
+        std::vector<Pattern> useful;
+        for (size_t k = 0; k < sequential.size(); k++) {
+          std::string written, read;
+          for (size_t m = 0; m < macros.size(); m++) {
+            written += traces[k][m].written >= 0 ? 'w' : '.';
+            read += traces[k][m].read_back ? 'r' : '.';
+          }
+          std::printf("generate: memory pattern %zu: macros written %s, read back %s\n", k, written.c_str(), read.c_str());
+          if (read.find('r') != std::string::npos) useful.push_back(sequential[k]);
+        }
+        sequential.swap(useful);
+        int found = 0;
+        if (grading && !remaining.empty() && !sequential.empty()) {
+          auto first = memory.detect(list.faults, remaining, sequential, options.threads);
+          std::vector<int> left;
+          for (size_t k = 0; k < remaining.size(); k++) {
+            if (first[k] >= 0) done[remaining[k]] = 1, found++;
+            else left.push_back(remaining[k]);
+          }
+          remaining.swap(left);
+        }
+        found_total += found;
+        std::printf("generate: %zu memory patterns kept, %d faults detected by them (%.0f s)\n", sequential.size(),
+                    found, seconds_since(start));
+      }
+
       // Scan file order: six captures first, then a reset and a chip-select reset, so that a
       // short serial run of the first patterns applies every kind. The chain test goes to a file
       // of its own, since the shared format knows only captures and resets.
@@ -714,7 +897,8 @@ int main(int argc, char **argv) {
         else if (pattern.kind >= 0) patterns.push_back(pattern);
       }
       patterns.insert(patterns.end(), kept_capture.begin() + head, kept_capture.end());
-      fill_expected(design, setup, simulator, patterns);
+      patterns.insert(patterns.end(), sequential.begin(), sequential.end());
+      fill_expected_all(design, setup, simulator, memory, patterns);
       fill_expected(design, setup, simulator, chain_test);
       for (auto &pattern : chain_test) check_chain_shift(setup, pattern);
       write_patterns(options.patterns, options.netlist, design, setup, patterns);
@@ -737,7 +921,7 @@ int main(int argc, char **argv) {
       if (pattern.kind != SHIFT) throw Error(options.chain_patterns + " holds a pattern other than the chain test");
     graded.insert(graded.end(), chain_test.begin(), chain_test.end());
     auto expected = graded;
-    fill_expected(design, setup, simulator, expected);
+    fill_expected_all(design, setup, simulator, memory, expected);
     size_t mismatched = 0;
     std::string first;
     for (size_t n = 0; n < graded.size(); n++) {
@@ -774,9 +958,17 @@ int main(int argc, char **argv) {
       }
       flush();
     }
+    std::vector<Pattern> sequential;
+    for (auto &pattern : graded)
+      if (pattern.kind == MEMORY) sequential.push_back(pattern);
+    GradeSummary summary;
+    if (!sequential.empty() && !remaining.empty()) {
+      auto first = memory.detect(list.faults, remaining, sequential, options.threads, &summary.memory);
+      for (size_t k = 0; k < remaining.size(); k++)
+        if (first[k] >= 0) kind_of[remaining[k]] = MEMORY;
+    }
     std::ifstream sized(options.patterns, std::ios::binary | std::ios::ate);
     std::ifstream chain_sized(options.chain_patterns, std::ios::binary | std::ios::ate);
-    GradeSummary summary;
     summary.netlist = options.netlist;
     summary.patterns_path = options.patterns + " and " + options.chain_patterns;
     summary.pattern_bytes = (size_t)sized.tellg() + (size_t)chain_sized.tellg();
@@ -784,6 +976,12 @@ int main(int argc, char **argv) {
     summary.seed = options.seed;
     summary.target = options.target;
     summary.class_list = options.class_list;
+    Analysis off = memories_off(design, analysis);
+    for (size_t i = 0; i < list.faults.size(); i++) {
+      if (kind_of[i] != MEMORY) continue;
+      std::string name = untestable_class(design, off, list.faults[i]);
+      summary.memory_by_class[name.empty() ? "none" : name]++;
+    }
     bool pass = write_grade(options.report, design, list, kind_of, analysis, summary);
     std::printf("grade: %.1f s in all on %d threads\n", seconds_since(start), options.threads);
     return pass ? 0 : 1;

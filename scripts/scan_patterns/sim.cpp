@@ -1,6 +1,6 @@
 #include "sim.h"
 
-const char *const kind_names[4] = {"capture", "reset", "cs_reset", "shift"};
+const char *const kind_names[kKinds] = {"capture", "reset", "cs_reset", "shift", "memory"};
 
 namespace {
 

@@ -3,11 +3,13 @@
 #include "model.h"
 
 // PATTERNS
-enum PatternKind { CAPTURE = 0, RESET = 1, CS_RESET = 2, SHIFT = 3 };
-extern const char *const kind_names[4];
+enum PatternKind { CAPTURE = 0, RESET = 1, CS_RESET = 2, SHIFT = 3, MEMORY = 4 };
+constexpr int kKinds = 5;
+extern const char *const kind_names[kKinds];
 
 struct Pattern {
   int kind = CAPTURE;
+  int edges = 1;                 // capture edges of a memory pattern
   std::vector<uint8_t> load;     // one a scan flop, in chain order; 0, 1 or 2 for X
   std::vector<uint8_t> inputs;   // one a pattern input
   std::vector<uint8_t> unload;   // expected, filled by the good machine

@@ -7,6 +7,7 @@
 #include <map>
 #include <mutex>
 #include <random>
+#include <set>
 #include <sstream>
 #include <thread>
 
@@ -400,4 +401,122 @@ std::vector<Pattern> top_up(const Design &design, const Simulator &simulator,
   std::vector<Pattern> patterns;
   for (auto &item : found) patterns.push_back(std::move(item.second));
   return patterns;
+}
+
+// MEMORY PATTERNS
+// The cones of the objectives are unrolled over the frames: a scan flop after frame k takes
+// its data where every clock gate on its clock path has GATE or SCE at 1 in frame k, and keeps
+// its value elsewhere. Frame 0 reads the load; inputs hold through all frames.
+bool justify(const Design &design, const Simulator &simulator, const std::vector<std::string> &inputs,
+             const std::vector<std::pair<std::string, int>> &held_ports, const std::vector<Objective> &objectives,
+             const std::string &solver, const std::string &path, long long rlimit, std::mt19937_64 &random,
+             Pattern &pattern, std::string &verdict) {
+  std::map<int, int> held, input_of;
+  for (auto &item : held_ports) held[design.net(item.first)] = item.second;
+  for (const char *constant : {"<zero>", "<one>"})
+    if (design.net(constant) >= 0) held[design.net(constant)] = constant[1] == 'o';
+  for (size_t i = 0; i < inputs.size(); i++) input_of[design.net(inputs[i])] = (int)i;
+
+  std::ostringstream text;
+  text << "(set-option :rlimit " << rlimit << ")\n";
+  std::map<std::pair<int, int>, Pair> named;
+  std::vector<std::pair<std::string, std::pair<int, int>>> variables;
+  std::set<std::string> declared;
+  std::map<int, std::vector<int>> gates_of;
+  auto declare = [&](const std::string &name, int what, int index) {
+    if (declared.insert(name).second) {
+      text << "(declare-const " << name << " Bool)\n";
+      variables.push_back({name, {what, index}});
+    }
+    return Pair{"(not " + name + ")", name};
+  };
+
+  std::function<Pair(int, int)> value;
+  auto open = [&](int flop, int frame) {
+    if (!gates_of.count(flop)) gates_of[flop] = clock_gates(design, flop);
+    std::vector<std::string> zero, one;
+    for (int gate : gates_of[flop]) {
+      Pair enable = value(design.gates[gate].in[1], frame), test = value(design.gates[gate].in[2], frame);
+      zero.push_back("(and " + enable.zero + " " + test.zero + ")");
+      one.push_back("(or " + enable.one + " " + test.one + ")");
+    }
+    if (one.empty()) return known_one;
+    return Pair{all(zero, "or"), all(one, "and")};
+  };
+  value = [&](int net, int frame) -> Pair {
+    if (net < 0) return unknown;
+    auto found = named.find({net, frame});
+    if (found != named.end()) return found->second;
+    int driver = design.nets[net].driver;
+    Pair result = unknown;
+    if (driver < 0) {
+      auto fixed = held.find(net);
+      auto input = input_of.find(net);
+      if (fixed != held.end()) result = fixed->second ? known_one : known_zero;
+      else if (input != input_of.end()) result = declare("i" + std::to_string(input->second), 1, input->second);
+    } else {
+      Kind kind = design.type_of(driver).kind;
+      const Gate &gate = design.gates[driver];
+      if (combinational(kind)) {
+        std::vector<Pair> in;
+        for (int p : gate.in) in.push_back(value(p, frame));
+        result = cell_formula(design, driver, design.nets[net].driver_pin, in);
+      } else if (kind == Kind::ScanFlop && simulator.scan_index[driver] >= 0) {
+        if (frame == 0) {
+          result = declare("l" + std::to_string(simulator.scan_index[driver]), 0, simulator.scan_index[driver]);
+        } else {
+          Pair data = mux(value(gate.in[2], frame - 1), value(gate.in[0], frame - 1), value(gate.in[1], frame - 1));
+          Pair enable = open(driver, frame - 1);
+          result = enable.one == "true" ? data : mux(enable, value(net, frame - 1), data);
+        }
+      }
+    }
+    std::string base = std::to_string(net) + "_" + std::to_string(frame);
+    text << "(define-fun z" << base << " () Bool " << result.zero << ")\n";
+    text << "(define-fun o" << base << " () Bool " << result.one << ")\n";
+    Pair name{"z" + base, "o" + base};
+    named[{net, frame}] = name;
+    return name;
+  };
+
+  std::vector<std::string> goals;
+  for (auto &objective : objectives) {
+    Pair reached = objective.flop >= 0 ? open(objective.flop, objective.frame) : value(objective.net, objective.frame);
+    goals.push_back(objective.value ? reached.one : reached.zero);
+  }
+  text << "(assert " << all(goals, "and") << ")\n(check-sat)\n";
+  if (!variables.empty()) {
+    text << "(get-value (";
+    for (auto &variable : variables) text << " " << variable.first;
+    text << "))\n";
+  }
+  {
+    std::ofstream file(path);
+    file << text.str();
+    if (!file) throw Error("cannot write " + path);
+  }
+  FILE *pipe = popen((solver + " -smt2 " + path + " 2>&1").c_str(), "r");
+  if (!pipe) throw Error("cannot run " + solver);
+  std::string output;
+  char buffer[4096];
+  while (fgets(buffer, sizeof buffer, pipe)) output += buffer;
+  int status = pclose(pipe);
+  std::istringstream lines(output);
+  std::getline(lines, verdict);
+  if (verdict != "sat" && verdict != "unsat" && verdict != "unknown")
+    throw Error("the solver failed on " + path + ": " + verdict + " (exit " + std::to_string(status) + ")");
+
+  pattern.load.resize(simulator.scan.size());
+  for (auto &bit : pattern.load) bit = random() & 1;
+  pattern.inputs.resize(inputs.size());
+  for (auto &bit : pattern.inputs) bit = random() & 1;
+  if (verdict != "sat") return false;
+  std::string rest((std::istreambuf_iterator<char>(lines)), std::istreambuf_iterator<char>());
+  for (auto &variable : variables) {
+    size_t at = rest.find("(" + variable.first + " ");
+    if (at == std::string::npos) throw Error("the solver's model lacks " + variable.first);
+    bool bit = rest.compare(at + variable.first.size() + 2, 4, "true") == 0;
+    (variable.second.first == 0 ? pattern.load : pattern.inputs)[variable.second.second] = bit;
+  }
+  return true;
 }
