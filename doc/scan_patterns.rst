@@ -76,9 +76,11 @@ Before the first memory pattern the tester runs the memory BIST to its end
 in functional mode, which leaves every word of every macro 0, and then
 returns to test mode with no capture edge before the first load. The
 memory patterns follow in file order with no other pattern between them.
-Their expected unloads assume the zeros and the writes of the memory
-patterns before them, so applying one again needs the whole block from the
-BIST on. The test modes note gives the steps (Himlung-HCS test modes,
+A memory pattern reads only words that it wrote itself, so its expected
+unload holds for any contents. The grade's credit for a stuck address or
+enable, however, rests on the zeros and the writes of the memory patterns
+before it, so the patterns are applied as one block from the BIST on, and
+a pattern applied again needs the whole block. The test modes note gives the steps (Himlung-HCS test modes,
 section Scan).
 
 The inputs listed in a pattern file's header take the pattern's values in
