@@ -337,6 +337,9 @@ if {[llength $wrong] > 0} {
 }
 set kinds [lsort -unique [lmap pattern [concat $selected $selected_memory] {dict get $pattern kind}]]
 set ran_memory [expr {[llength $selected_memory] ? ", memory BIST before the first memory pattern" : ""}]
+if {[regexp -line {^memory BIST: BIST_FAIL 0x0+, done within (\d+) ns$} $text - bist_ns]} {
+  set ran_memory "$ran_memory (done within [format %.1f [expr {$bist_ns / 1000.0}]] us of its start command)"
+}
 if {$status != 0 || ![regexp -line {^SCAN CAPTURE PASS: (\d+) patterns, (\d+) steps, (\d+) bits compared} $text - ran ran_steps compared]} {
   verdict_fail $test "exit $status on $netlist with $pattern_count patterns of $pattern_file$ran_memory\
     [expr {[llength $wrong] ? "([lindex $wrong 0]; [llength $wrong] shown in $work_dir/wrong.txt)" : ""}], see $log"
