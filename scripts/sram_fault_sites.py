@@ -5,7 +5,7 @@ Usage: sram_fault_sites.py NETLIST CLASS_LIST
 
 NETLIST is a flat routed netlist. CLASS_LIST has one line per classed fault, "CLASS<TAB>FAULT",
 as the pattern generator writes with --class-list, FAULT as "INSTANCE/PIN (CELL) stuck-at-V".
-For the three memory classes the script prints how many faults reach functional macro pins, BIST
+For the memory classes the script prints how many faults reach functional macro pins, BIST
 pins, both or none (tie cells and pins), and for macro pins the pin name and stuck value.
 """
 import collections
@@ -13,7 +13,12 @@ import re
 import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
-MEMORY_CLASSES = ("logic feeding only SRAM inputs", "SRAM macro pins", "SRAM read data unknown in test mode")
+MEMORY_CLASSES = (
+    # memories held off in test mode (release 1.4)
+    "logic feeding only SRAM inputs", "SRAM macro pins", "SRAM read data unknown in test mode",
+    # memories on in capture (release 1.5)
+    "logic feeding only unused SRAM pins", "SRAM pins that no access uses", "SRAM pins stuck at their tie value",
+    "SRAM read data without a load", "SRAM delay selects")
 
 
 def read_netlist(path):
@@ -95,6 +100,8 @@ def main():
         counts[(kind, ", ".join(sorted(found)) or "none")] += 1
     for kind in MEMORY_CLASSES:
         total = sum(v for (k, _), v in counts.items() if k == kind)
+        if not total:
+            continue
         print(f"{kind}: {total}")
         for (k, split), value in sorted(counts.items(), key=lambda item: -item[1]):
             if k == kind:
