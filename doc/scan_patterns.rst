@@ -89,9 +89,9 @@ for the scan inputs. A capture period of 40 ns is assumed. The capture
 paths are timed by sign-off's capture mode, not by these patterns, which
 are for stuck-at faults only.
 
-The serial test drives each step of 40 ns as follows (times from the start
-of the step). The plan's tester drops ``scan_en`` earlier, 10 ns after the
-last shift edge, which the zero-delay simulation does not tell apart.
+The serial test follows the tester's cycle of the test-mode description
+(section Tester sequence). Each step of 40 ns starts 10 ns after a rising
+edge of ``clk_core``, and its times count from there.
 
 .. list-table::
    :header-rows: 1
@@ -100,26 +100,27 @@ last shift edge, which the zero-delay simulation does not tell apart.
      - 0 ns
      - 10 ns
      - 20 ns
+     - 25 ns
      - 30 ns
-     - 40 ns
    * - Shift
-     - scan inputs set, ``scan_en`` high
+     - scan inputs set, ``scan_en`` high, and after a reset event ``rst_n``
+       low or ``spi_cs_n`` high
+     - ``clk_core`` falls
+     - ``rst_n`` or ``spi_cs_n`` back
      - chain outputs read
      - ``clk_core`` rises
-     -
-     - ``clk_core`` falls
-   * - Capture or shift event
+   * - Capture, memory or shift event
      - inputs set, ``scan_en`` low (high for shift)
-     - outputs strobed
-     - ``clk_core`` rises
-     -
      - ``clk_core`` falls
+     -
+     - outputs strobed (first edge only)
+     - ``clk_core`` rises
    * - Reset or chip-select reset event
      - inputs set, ``scan_en`` low
-     - outputs strobed
-     - ``rst_n`` low or ``spi_cs_n`` high
-     - ``rst_n`` or ``spi_cs_n`` back
+     - ``clk_core`` falls
      -
+     - outputs strobed
+     - no edge, and the pulse follows in the first unload step
 
 Pattern files
 -------------
