@@ -292,7 +292,7 @@ early: $(LAYOUT_DIR)/2_place.odb
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OWN_TARGETS := scan-shift-final four-state bist-final floorplan-check sram-slack layout-checks \
   clock-tree-report finish-vs-signoff scan-enable-timing shift-power equivalence-release scan-grade \
-  scan-capture-final scan-capture-rtl
+  scan-capture-final scan-broken capture-power scan-capture-rtl
 HANDOFF_TARGETS := handoff timing-reports timing-excerpt pad-map power-units liberty-top
 SIGNOFF_FLAGS ?=
 
