@@ -225,9 +225,9 @@ sram-slack: $(LAYOUT_DIR)/final.odb
 	  status=$$?; grep -h '^sram_slack:' $(LAYOUT_DIR)/logs/sram_slack.log || status=2; exit $$status
 
 # SCAN ENABLE
-# scan_en falls between the last shift edge and the capture edge, and must reach every scan enable
-# and clock gate test enable within that scan period, at the slow corner with the finished layout's
-# extracted parasitics.
+# scan_en falls between the last shift edge and the capture edge, and must reach every scan enable,
+# clock gate test enable and functional memory enable within that scan period, at the slow corner
+# with the finished layout's extracted parasitics.
 .PHONY: scan-enable-timing
 
 scan-enable-timing: $(LAYOUT_DIR)/final.odb

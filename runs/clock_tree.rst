@@ -96,8 +96,9 @@ stage's database to 1 ps, so no later repair has moved it. On those estimates it
 delay (at nominal capacitance), and more on plain branches, which carry more wire below the point
 where they part from the gated ones. The tree stage estimates clock wires with the layers' own
 0.090 fF/um, and the estimate needs 0.124 fF/um, 1.37 times that, to give the extracted arrivals
-back (``final.odb`` with the slow Liberty, report run with ``PARASITICS=placement`` and
-``CLOCK_WIRE_RC``).
+back (``final.odb`` with the slow Liberty, report run with ``PARASITICS=placement`` and a clock
+wire setting that the report then took, and which release 1.5 replaced by the tree stage's own
+estimate).
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,10 @@ spare line). On the ECO:
    tm2 spacing: PASS 2325 TopMetal2 shapes, 100 wide parts, 0 close pairs over 50 um, 0 of them on a line wider than 5 um
    ir drop: PASS VDD 15.3 mV (1.28%) from 6 pads, VSS 13.4 mV (1.12%) from 6 pads, against 2.5%
    sram_slack: PASS 860 SRAM pins on 10 macros, worst 0.512 ns at u_core.gen_bank[2].u_frame_bank.u_sram.u_macro/B_DOUT[26], limit 0.420 ns
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
+
+The equivalence checker proved the ECO's final netlist equal to the patched RTL with ``scan_en``
+and ``test_mode`` held at 0 (``make eco-equivalence``). Its verdict line is kept in the tools notes
+(Tools, section Log excerpts).
 
 Sign-off's frozen check on the ECO passed 9 of 9 items (ports, pins, pin order, outline,
 placement, base layers, clock tree, TopMetal1, TopMetal2), with ``cells_added``,
