@@ -501,8 +501,9 @@ with ``scan_en`` (``00da859``), and the review read that as the change.
        the BIST port enables stay gated by ``test_mode`` as in 1.4
        (``a72d0ba``). Capture uses the functional ports only, and the BIST
        port is a test-mode constant in the grade.
-     - The equivalence with 1.4 in functional use and in shift; the serial
-       test's check that both BIST enables stay low in test mode.
+     - The equivalence with 1.4 in functional use; the serial test's check
+       that both BIST enables stay low in test mode; the scan enable report,
+       which fails unless the 40 BIST pins are held low in capture.
    * - DR15-2
      - minor
      - The BIST's first write (word 0, element ``up(w0)``) comes in the
@@ -610,5 +611,10 @@ with ``scan_en`` (``00da859``), and the review read that as the change.
      - note
      - The equivalence proof covers functional use only, while the plan
        says shift is unchanged.
-     - A second proof with ``test_mode`` and ``scan_en`` high.
-     - ``make equivalence-release``.
+     - A second proof with ``test_mode`` and ``scan_en`` high was tried on
+       the 1.5 RTL and came back undecided twice, also from a reset, since
+       the BIST enables differ in test mode by design (DR15-1). No such
+       proof stands.
+     - Not covered by a proof. The serial test fails on a memory enable
+       high at a clock edge while ``scan_en`` is high, on the patterns it
+       applies.

@@ -1192,8 +1192,7 @@ untested; the BIST pass tests only the pins and only outside the grade.
   the cycle before or after its BIST enable changes, and the BIST's busy
   register takes a new bit at every shift edge (design review DR15-1). In
   functional use and in BIST ``scan_en`` and ``test_mode`` are low, so the
-  equivalence checker can prove 1.5 equal to 1.4 with both held low, and
-  with both held high for shift.
+  equivalence checker can prove 1.5 equal to 1.4 with both held low.
 * Timing. The capture mode times the macro pins at the scan clock like any
   other path; ``scan_en`` to the enable pins joins the own scan enable
   report, which times both of its edges.
