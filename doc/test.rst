@@ -326,15 +326,32 @@ Patterns and grade
 ``make scan-patterns`` builds the pattern set on the routed netlist with
 our own three-valued fault simulator (``scripts/scan_patterns``): random
 loads and inputs, weighted loads, then a solver's pattern for each fault
-that those leave, each confirmed by simulation, and last the reset, the
-chip-select reset and the chain test. It draws 20,000 stuck-at faults with
-seed 1 from the 424,000 or so stuck-at-0 and stuck-at-1 faults on every
-signal pin of every cell, pads and SRAM macros included, and grades them
-against the patterns. The plan's target is a fault coverage of 90%,
-detected over all drawn.
+that those leave, each confirmed by simulation, the reset, the chip-select
+reset and the chain test, and last the memory patterns. It draws 20,000
+stuck-at faults with seed 1 from the 422,000 or so stuck-at-0 and
+stuck-at-1 faults on every signal pin of every cell, pads and SRAM macros
+included, and grades them against the patterns. The plan's target is a
+fault coverage of 90%, detected over all drawn. Generation is bounded by
+counts of blocks, solver targets and the solver's resource limit, never by
+time, so that the same netlist gives the same files on any machine and at
+any thread count.
 
-The grade of the release 1.4 layout (``make scan-grade``, run record
-Release 1.4):
+Each memory pattern writes one word of every macro of a group through
+port A at its first edge, reads it through port B at the second and
+captures it in the read-data registers at the third. A solver over the
+three cycles sets the load, and the sequential simulator follows the
+macros as the kit's model behaves at a clock edge, with unknown words where
+a write's enable or address is unknown, on a collision of the two ports,
+and in ``B_DOUT`` at the start of every pattern. The arrays' contents are
+carried through the memory patterns in order from the BIST's zeros, for
+the good machine and for each faulty one, and a faulty machine whose fault
+may change what the BIST leaves starts from unknown words. The 32 memory
+patterns use 16 fresh addresses in each of two groups (the two sort
+buffers never read together), the first two with data 0x55555555 and
+0xAAAAAAAA.
+
+The grade of the release 1.5 layout (``make scan-grade``, run record
+Release 1.5):
 
 .. list-table::
    :header-rows: 1
@@ -342,68 +359,83 @@ Release 1.4):
    * - Faults
      - Count
    * - On every signal pin, stuck-at 0 and 1
-     - 421,738
+     - 422,130
    * - Drawn, seed 1
      - 20,000
    * - Detected by capture patterns
-     - 11,550
-   * - Detected by the reset pattern
-     - 134
+     - 11,555
+   * - Detected by the memory patterns
+     - 430
+   * - Detected by the reset patterns
+     - 152
    * - Detected by the chain test
-     - 6,223
+     - 6,196
    * - Untestable: reset pins tied high on flops without a reset
-     - 580
-   * - Untestable: logic that feeds only SRAM inputs
-     - 520
-   * - Untestable: SRAM macro pins
-     - 338
+     - 577
    * - Untestable: spare cells
-     - 310
+     - 312
+   * - Untestable: logic feeding only SRAM pins that no access uses
+     - 168
    * - Untestable: antenna diodes
      - 146
+   * - Untestable: SRAM pins that no access uses (the BIST port, held off
+       in test mode, and the tied write data and mask of port B)
+     - 115
+   * - Untestable: SRAM pins stuck at their tie value
+     - 108
    * - Untestable: tie cells stuck at their own value
-     - 93
-   * - Untestable: SRAM read data, unknown in test mode
-     - 68
+     - 91
+   * - Untestable: SRAM read data without a load (port A)
+     - 36
    * - Untestable: no path to an observed point, test-mode constants,
        unselected functional clocks
-     - 7
+     - 11
    * - Not detected and not proved untestable
-     - 31
+     - 103
    * - Fault coverage, 95% interval
-     - 89.53% (89.10 to 89.95%)
+     - 91.67% (91.27 to 92.04%)
    * - Test coverage, 95% interval
-     - 99.83% (99.75 to 99.88%)
+     - 99.44% (99.32 to 99.54%)
 
-The 1,324 patterns are 1,310 captures, one reset, one chip-select reset
-and 12 of the chain test.
+The 1,367 patterns are 1,323 captures, one reset, one chip-select reset, 32
+memory patterns and 10 of the chain test. The 430 faults that the memory
+patterns detect would be untestable with the memories held off as in 1.4:
+293 in logic that feeds only SRAM inputs, 89 on SRAM pins and 47 on the
+read data. Release 1.4 reached 89.53% against a ceiling of 89.69%.
 
 Every untestable class is checked on each fault by the structure that
 makes it so, and a fault that a pattern detects while a class claims it
 stops the grade. The grade report (``build/patterns/fault_grade.txt``)
-gives each class and its reason in one line. The largest are the reset
-pins of the flops without a reset, tied high, on which stuck-at-1 changes
-nothing, the logic whose every path ends at an SRAM input, which the
-memories held off never take in, the SRAM pins themselves, and the spare
-cells, whose outputs drive nothing. Together the classes leave a fault
-coverage of 89.69% at most, under the target, which therefore stays
-open (design review DR14-1). The test coverage, detected over all drawn
-less the untestable, is the patterns' own figure.
+gives each class and its reason in one line, and
+``build/patterns/fault_classes.tsv`` lists every classed fault. Of the 103
+faults not detected, 29 are on scan enables of flops, about 25 of them of
+read-data registers, which would need a shift of known read data, and some
+are on read enables and clocks of port B, whose read data starts every
+memory pattern unknown (design review DR15-5). The test coverage, detected
+over all drawn less the untestable, is the patterns' own figure.
 
 Three kinds of test apply the patterns:
 
 * ``make scan-capture-final`` runs the first eight patterns (six captures,
-  a reset and a chip-select reset) and the first four of the chain test
-  serially through all eight chains of the routed netlist in the
-  simulator, with the kit's cell models and no delays, and compares every
-  strobed output and every unloaded bit.
+  a reset and a chip-select reset), the memory BIST block and all memory
+  patterns, and the first four of the chain test serially through all
+  eight chains of the routed netlist in the simulator, with the kit's cell
+  models and no delays, and compares every strobed output and every
+  unloaded bit. The bench also fails on a BIST enable high in test mode and
+  on a memory enable high at a clock edge while ``scan_en`` is high.
+* ``make scan-broken`` runs the memory patterns on copies of the routed
+  netlist with ``A_ADDR[3]`` of frame bank 2's macro tied to 0 and with
+  ``B_DOUT[0]`` of bank 5's tied to 0, and passes only if each copy fails.
 * ``make scan-capture-rtl`` loads the first 4,000 patterns into the RTL,
-  each register set from the pattern by its netlist flop name, applies the
-  event and compares every register with the expected unload. The
+  every pattern of the release file, each register set from the pattern by
+  its netlist flop name, applies the event (the memory patterns in file
+  order, from macros cleared as the BIST leaves them) and compares every
+  register with the expected unload. The
   patterns so also compare the routed netlist with the RTL in every
   register and output that they observe.
 * ``make scan-capture`` is the short form for CI: a capture, a reset, a
-  chip-select reset and one chain test pattern made on the placed netlist
+  chip-select reset, one memory pattern after the BIST block and one chain
+  test pattern made on the placed netlist
   and run serially on it, and the same patterns on the RTL
   (``make scan-capture-rtl-ci``).
 
