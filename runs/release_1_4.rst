@@ -54,12 +54,15 @@ The longest checks were LVS (4,410 s), DRC (3,522 s) and the mutants (3,011 s, 2
    finish vs signoff: FAIL, build/layout/reports/final_scenes.txt line 8 does not parse: 'capture_slow 4.389 0.338'
    scan enable: PASS 12205 scan enables and 536 gate test enables, worst setup 20.057 ns rising and 18.986 ns falling (u_core.gen_bank[2].u_frame_bank.u_capture_gate.u_gate/SCE), worst hold 0.517 ns, scan_en 13.0 ns after the clock edge
    shift power: PASS 39.18 mW, IR drop VDD 0.28% VSS 0.20% against 2.5%
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
    scan grade: FAIL, fault coverage 89.53% (89.10 to 89.95) of 20000 sampled faults, test coverage 99.83%, target 90.0%, 1324 patterns, on build/layout/final.v in 275 s
    scan capture: PASS, 8 patterns (capture, cs_reset, reset) of build/patterns/hcs_chip.patterns applied serially through 8 chains, 97064 bits compared, on build/layout/final.v in 13 s
    scan capture: PASS, 4 patterns (shift) of build/patterns/hcs_chip_chain.patterns applied serially through 8 chains, 48884 bits compared, on build/layout/final.v in 11 s
    scan capture rtl: PASS, 1312 patterns, 15804992 register bits and 20992 output bits compared, all equal
    liberty top: pass, 324 port checks over 3 corners within 20.0 ps or explained
+
+The equivalence checker proved the 1.4 RTL equal to release 1.3's with ``scan_en`` and ``test_mode``
+held at 0 (``make equivalence-release``); its verdict line is kept in the tools notes (Tools, section
+Log excerpts).
 
 ``make signoff`` exited 2. The fault grade is open in tb/pending and was printed as open. The
 comparison of the finish stage with sign-off failed because its script knew only the modes func,
