@@ -525,7 +525,8 @@ with ``scan_en`` (``00da859``), and the review read that as the change.
        in every bit that the mask may enable, for the good and each faulty
        machine, and drops a pattern whose good machine reads a word that
        has gone unknown.
-     - The generator's check on the release pattern set.
+     - The generator's model of the release pattern set, which dropped
+       no memory pattern of the 32 it made.
    * - DR15-4
      - minor
      - The macro has no conflict handling. Random loads of ordinary
@@ -534,7 +535,9 @@ with ``scan_en`` (``00da859``), and the review read that as the change.
        RTL check, and the array now sees the collision.
      - The generator makes the read data and the written word unknown on a
        collision. The assertion holds outside test mode (``a72d0ba``).
-     - The RTL check of the patterns (no assertion firing).
+     - The generator's model, which makes a collision unknown; the RTL
+       check of the release's 1,357 patterns with the assertion held
+       outside test mode.
    * - DR15-5
      - major
      - ``B_DOUT`` holds the last read until the next one, and shift never
@@ -589,8 +592,9 @@ with ``scan_en`` (``00da859``), and the review read that as the change.
        description and the pattern note describe the 1.5 behaviour and the
        multi-edge event, and the serial test and the RTL check run memory
        patterns.
-     - ``make scan-capture-final`` and ``make scan-capture-rtl``, each
-       seen to fail on a flipped expected bit.
+     - ``make scan-capture-final``, seen to fail on a flipped expected
+       bit of a memory pattern, and ``make scan-capture-rtl``, seen to fail
+       on an RTL whose SRAM wrapper drops an address bit.
    * - DR15-10
      - note
      - ``scan_en`` now also reaches the macros' enable pins. If ``A_MEN``
