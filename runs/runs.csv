@@ -51,3 +51,9 @@ finish,first_1_4_layout_cb339a4_finish_stage,0.124,0,0.084,,,
 signoff,partial_timing_1_4_3f0ee97_main_build,0.320,0,0.084,,,
 signoff,signoff_make_signoff_2d1cd10_release_1_4,0.490,0,0.081,0,0,1232273
 signoff,release_1_4_2d1cd10,0.490,0,0.081,0,0,1232273
+route,route_stage_1_5_a72d0ba_main_build,-0.156,,-0.097,,0,
+finish,finish_stage_1_5_a72d0ba_main_build,0.450,,0.085,,0,
+signoff,partial_timing_1_5_a72d0ba_main_build,0.450,0,0.085,,,
+signoff,signoff_make_signoff_6794a8a_first_1_5_clone,0.450,0,0.085,0,0,1232424
+signoff,signoff_make_signoff_f236e8f_release_1_5,0.450,0,0.085,0,0,1232424
+signoff,release_1_5_f236e8f,0.450,0,0.085,0,0,1232424
