@@ -8,16 +8,33 @@ in the interface document (Himlung-HCS interface), and the floorplan is
 derived in the implementation plan (Himlung-HCS plan, sections Floorplan
 and RTL freeze).
 
-Unless another run is named, the layout figures come from release 1.4,
+Unless another run is named, the layout figures come from release 1.5,
 the layout that ``make signoff`` built on a clean clone of main at
-``2d1cd10`` (run record Release 1.4). Its timing is signed off on the kit's own standard-cell
+``f236e8f`` (run record Release 1.5). Its timing is signed off on the kit's own standard-cell
 Liberty (libs.ref, revision 0.1.4, November 2025) at the slow, typical and
 fast corners. The hand-off Liberty models, their notes, the SPEF and the
 timing reports come from the same Liberty files and from sign-off's
-extraction. Release 1.3 (``f94ee62``) stands on the same die, and releases
+extraction. Releases 1.4 (``2d1cd10``) and 1.3 (``f94ee62``) stand on the same die, and releases
 1.2 (``211aa89``) and 1.1 (``26341cc``) on the
 larger die of 3,055 um; release 1.0 (``8724f0e``) was signed off on
 revision 0.1.3, the flow platform's copy.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the function, pins, die and pad ring of release 1.4 and
+tests the SRAMs' functional ports in production. The functional memory
+enables of every macro are held low only while ``scan_en`` is high, so a
+capture cycle can write and read the arrays, and the BIST port stays off
+through test mode. The equivalence checker proves the 1.5 netlist equal to
+the 1.4 RTL with ``test_mode`` and ``scan_en`` low (``make
+equivalence-release``), so nothing changes in functional use. The hand-off
+patterns (format 2) end with memory patterns of three capture edges each,
+which the tester applies as one block after a run of the memory BIST and a
+reset into test mode, in file order (Himlung-HCS test modes, section
+Tester sequence). A rerun of any memory pattern needs the whole block
+again. The ordinary patterns are applied as in 1.4. The arrays' contents
+are lost in every scan test, as the BIST's are.
 
 Release 1.4
 -----------
@@ -387,19 +404,25 @@ sequence).
 What was run and what was not
 -----------------------------
 
-``make signoff`` on release 1.4 gave SIGNOFF PASS with every check of the
-function, logic, timing in all four modes, layout and decks. Every one of
-the project's own checks passed but the fault grade, 89.53% against the
-target of 90% (run record Release 1.4). These parts were left out or are
+``make signoff`` on release 1.5 gave SIGNOFF PASS with every check of the
+function, logic, timing in all four modes, layout and decks, and every one
+of the project's own checks passed, the fault grade at 91.67% against the
+target of 90% (run record Release 1.5). These parts were left out or are
 limited.
 
 * The kit's extra DRC rules are left out of the sign-off configuration
   (``[decks] extra_rules = false``), as a release does above 10,000 cells,
   because two of their parts run flat on one core for hours on this die.
-  ``make extra-drc``, which is no release run, ran them on the 1.4 layout:
-  the density and well parts and four of the six extra-rule parts found no
-  marker, and the device-layer part and one latch-up part had not finished
-  when the session closed (run record Release 1.4).
+  ``make extra-drc``, which is no release run, ran them on the 1.5 layout.
+  The density and well parts, four of the six extra-rule parts and the
+  main deck's two parts found no marker, and the device-layer part and
+  the latch-up part had not ended after five hours on one core each
+  (run record Release 1.5).
+* The memory patterns hold only after a run of the memory BIST, applied as
+  one block in file order (Himlung-HCS test modes, section Tester
+  sequence). A collision of the SRAM's two ports at one address is taken
+  as unknown, and the capture power assumes every macro writing and
+  reading in every capture cycle.
 * LVS compares the SRAMs, pads and filler cells as black boxes, at their
   pins. Their insides are the kit's and are not checked here.
 * Fill is not in the extracted timing. ``flow/finish.tcl`` places the
@@ -417,8 +440,7 @@ Open items
 
 These stand open in the README's status.
 
-* The stuck-at fault coverage is 89.53% against the plan's 90%, with 10.3%
-  of the drawn faults untestable in test mode (Himlung-HCS test modes,
-  section Patterns and grade).
+* The kit's extra DRC rules' device-layer and latch-up parts had not
+  ended after five hours on the 1.5 layout.
 * The monitor is merged at tape-out, with the supply, pads, fill and
   checks listed above.
