@@ -89,7 +89,10 @@ module link_rx (
   end
 
   // HIT OUTPUT
-  assign hit_valid = ~hold & aligned & strobe_q & (nibble_count == 3'd7);
+  // A hit whose eighth nibble is captured in the cycle of a soft reset is complete, so it goes
+  // on to the FIFO, whose flush writes and removes it or counts it as overflow. Only the
+  // partial hit is dropped.
+  assign hit_valid = enable & aligned & strobe_q & (nibble_count == 3'd7);
   assign hit       = {frame_stamp, nibbles};
 
 endmodule
