@@ -42,10 +42,13 @@ module mbist (
   );
 
   // SEQUENCE STATE
-  // The state names the operation on the macro pins in this cycle. A read and the
-  // write after it use one address in two cycles, so ports A and B never meet.
+  // The state names the operation on the macro pins in this cycle. The first busy cycle is idle,
+  // since the macros allow no access in the cycle before or after their BIST enable changes. A
+  // read and the write after it use one address in two cycles, so ports A and B never meet.
   logic [2:0] element;
   logic [8:0] address;
+  logic       settling;      // first busy cycle, with the BIST enables just raised
+  logic       active;
   logic       write_phase;   // second operation of a read-write pair
   logic       descending;
   logic       single_operation;
@@ -55,6 +58,7 @@ module mbist (
   logic       read_operation;
   logic       write_operation;
 
+  assign active         = busy & ~settling;
   assign last_address   = descending ? (address == 9'd0) : (address == 9'd511);
   assign last_operation = single_operation | write_phase;
   assign element_end    = last_address & last_operation;
@@ -67,20 +71,20 @@ module mbist (
     case (element)
       UP_W0: begin
         single_operation = 1'b1;
-        write_operation  = busy;
+        write_operation  = active;
       end
       UP_R0_W1, UP_R1_W0: begin
-        read_operation  = busy & ~write_phase;
-        write_operation = busy & write_phase;
+        read_operation  = active & ~write_phase;
+        write_operation = active & write_phase;
       end
       DOWN_R0_W1, DOWN_R1_W0: begin
         descending      = 1'b1;
-        read_operation  = busy & ~write_phase;
-        write_operation = busy & write_phase;
+        read_operation  = active & ~write_phase;
+        write_operation = active & write_phase;
       end
       UP_R0: begin
         single_operation = 1'b1;
-        read_operation   = busy;
+        read_operation   = active;
       end
       default: ;
     endcase
@@ -105,15 +109,19 @@ module mbist (
     if (!rst_n) begin
       busy        <= 1'b0;
       done        <= 1'b0;
+      settling    <= 1'b0;
       element     <= UP_W0;
       address     <= 9'd0;
       write_phase <= 1'b0;
     end else if (start) begin
       busy        <= 1'b1;
       done        <= 1'b0;
+      settling    <= 1'b1;
       element     <= UP_W0;
       address     <= 9'd0;
       write_phase <= 1'b0;
+    end else if (settling) begin
+      settling    <= 1'b0;
     end else if (element == DRAIN) begin
       if (busy & ~read_delay1) begin
         busy <= 1'b0;

@@ -43,6 +43,19 @@ module sram_512x32 (
   assign bist_a_men_gated = bist_a_men & ~test_mode;
   assign bist_b_men_gated = bist_b_men & ~test_mode;
 
+  // BIST ENABLE RULE
+  // The macro allows no access on any port at the edge before or after a change of its BIST
+  // enable.
+  logic access;
+
+  assign access = a_men_gated | b_men_gated | bist_a_men_gated | bist_b_men_gated;
+
+  always_ff @(posedge clk) begin
+    if ((bist_port ^ $past(bist_port)) === 1'b1) begin
+      assert ((access | $past(access)) === 1'b0);
+    end
+  end
+
   // Port A only writes and port B only reads, so the other halves are tied off.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
