@@ -75,7 +75,7 @@
       "+test=bist +seed=6",
       "+test=resets,pointers +seed=7",
       "+test=beats +seed=8",
-      "+test=links +seed=9",
+      "+test=links,linkreset +seed=9",
       "+test=overload +seed=10",
       "+test=bxload,handshakes +seed=11",
       "+test=stalls,saturation +seed=12"

@@ -43,6 +43,7 @@ package hcs_tests_pkg;
         "resets": test_resets();
         "beats": test_beats();
         "links": test_links();
+        "linkreset": test_linkreset();
         "overload": test_overload();
         "bxload": test_bxload();
         "stalls": test_stalls();
@@ -981,6 +982,80 @@ package hcs_tests_pkg;
       // everything on, short gaps between hits on link 5
       set_generators(GEN_SINGLES, ALL_LINKS, 1);
       #6000.0;
+      final_check();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // LINK RESET ACROSS THE LAST NIBBLE OF A HIT
+    // A link reset drops a receiver's partial hit only. Every hit whose eight
+    // nibbles were sent ends in hits, overflow or flushed, and a hit cut short
+    // shows its remaining nibbles in skipped: eight where the reset falls on the
+    // idle slot before a hit, so that the receiver waits for the idle after it. Edge 48 of the write moves by half
+    // a link cycle a round, over more than one hit. The hits fall below TOT_MIN,
+    // so none reaches the output and the model's uncertain link cycles around
+    // the write stay off the pins.
+    // -------------------------------------------------------------------------
+    task test_linkreset();
+      localparam int HITS = 26;
+      localparam int ROUNDS = 24;
+      localparam int CUT_HIT = 9;           // the hit whose last nibble the sweep crosses
+      int        n48;
+      int        first_last;
+      int        counts [4];
+      int        counter_of [4];
+      int        total;
+      int        whole_rounds;
+      int        cut_rounds;
+      bit [31:0] data;
+      counter_of = '{CNT_HITS, CNT_OVERFLOW, CNT_FLUSHED, CNT_SKIPPED};
+      watchdog_us = 2500.0;
+      whole_rounds = 0;
+      cut_rounds = 0;
+      chip_reset();
+      reg_write(REG_TOT_MIN, 31);
+      ctrl_write_aligned(ALL_LINKS);
+      wait_edges(8);
+      for (int round = 0; round < ROUNDS; round++) begin
+        // edge 48 falls 2 ns after link edge n48, or half a link cycle later,
+        // and the cut hit's last nibble is sampled by edge n48 + 6 - round / 2
+        spi_place(10, 2.0 + (round % 2) * link_period / 2.0, n48);
+        first_last = n48 + 6 - round / 2 - 9 * CUT_HIT;
+        for (int i = 0; i < HITS; i++)
+          queue_hit_at(0, 3 * (round * HITS + i) % 1024, i, i % 16, $urandom_range(0, 30),
+                       frame_hi(first_last + 9 * i), first_last + 9 * i);
+        expected_n48 = n48;
+        reg_write(REG_CTRL, LINK_RESET | ALL_LINKS);
+        expected_n48 = -1;
+        while (ring_count[0] != 0) wait_edges(1);
+        wait_edges(48);
+        ctrl_write_aligned(ALL_LINKS);
+        #(300 * core_period);
+        foreach (counter_of[k]) begin
+          reg_read(REG_COUNTERS + counter_of[k], data);
+          counts[k] = data;
+        end
+        foreach (counter_of[k]) reg_write(REG_COUNTERS + counter_of[k], 0);
+        total = counts[0] + counts[1] + counts[2];
+        $display("%0.1f ns: link reset round %0d: hits %0d, overflow %0d, flushed %0d, skipped %0d", $realtime, round,
+                 counts[0], counts[1], counts[2], counts[3]);
+        if (counts[3] == 0) begin
+          whole_rounds++;
+          if (total != HITS)
+            fail($sformatf("link reset round %0d: hits %0d + overflow %0d + flushed %0d account for %0d of %0d hits, none cut short",
+                           round, counts[0], counts[1], counts[2], total, HITS));
+        end
+        else begin
+          cut_rounds++;
+          if (total != HITS - 1 || counts[3] > 8)
+            fail($sformatf("link reset round %0d: hits %0d + overflow %0d + flushed %0d with skipped %0d, expected %0d hits and 1 to 8 nibbles",
+                           round, counts[0], counts[1], counts[2], counts[3], HITS - 1));
+        end
+      end
+      if (whole_rounds == 0 || cut_rounds == 0)
+        fail($sformatf("bench: the sweep gave %0d rounds with a hit cut short and %0d without, it needs both",
+                       cut_rounds, whole_rounds));
+      clear_link_counters(0);
+      reg_write(REG_TOT_MIN, 0);
       final_check();
     endtask
 
