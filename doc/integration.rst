@@ -315,7 +315,8 @@ sections Resets and Registers).
 5. After reset every link is disabled. To align the bunch-crossing counter,
    write ``CTRL`` with ``core_reset`` set and the links disabled, write
    ``BX_OFFSET``, then write 1 to ``COMMAND[0]``. The counter is loaded
-   within eight link cycles. The memory BIST, if wanted, runs in the same
+   at one link edge within eight link cycles after the ``COMMAND`` write's
+   edge 48. The memory BIST, if wanted, runs in the same
    state (Himlung-HCS test modes, section Memory BIST).
 6. Write ``CTRL`` with ``core_reset`` clear and the wanted links enabled.
    Each sensor must leave an idle slot after its link is enabled.

@@ -99,7 +99,9 @@ boundary.
 A receiver takes a first nibble only after it has seen an idle slot since
 the last reset, enable or framing error. Strobed nibbles that arrive while
 it waits are counted as skipped nibbles. The sensor must leave an idle slot
-after its link is enabled. A strobe that falls after one to seven nibbles
+after its link is enabled. A ``CTRL`` write acts at the receivers within four
+link cycles after its SPI edge 48, so the sensor leaves its idle slot after
+that. A strobe that falls after one to seven nibbles
 of a hit discards the partial hit and counts one framing error. That idle
 slot counts as the boundary, so the next strobed nibble starts a new hit.
 
@@ -119,7 +121,8 @@ Its bits [11:4] are the 8-bit frame number. Counting the first rising edge
 of ``clk_link`` at which ``rst_n`` is high as edge 1, the link domain leaves
 reset at edge 2. The counter is zero after edge 2 and steps by one at every
 later edge, so after edge n it holds n - 2. The ``BX_LOAD`` command sets it
-to ``{4'h0, BX_OFFSET}`` at one edge within eight link cycles, and it steps
+to ``{4'h0, BX_OFFSET}`` at one link edge within eight link cycles after the
+``COMMAND`` write's edge 48, and it steps
 on from there. Soft resets leave it running.
 
 Every hit is stamped with the frame number ``S`` that the counter holds
@@ -371,12 +374,14 @@ All registers are 32 bits wide. Unused bits read zero.
      - ``LATE_WINDOW``
      - RW
      - 6
-     - [2:0] late window in frames; a write above 6 stores 6
+     - [2:0] late window in frames; a write whose 32-bit value is above 6
+       stores 6
    * - 0x03
      - ``HIT_LIMIT``
      - RW
      - 512
-     - [9:0] hits per frame; a write above 512 stores 512
+     - [9:0] hits per frame; a write whose 32-bit value is above 512
+       stores 512
    * - 0x04
      - ``TOT_MIN``
      - RW
@@ -391,7 +396,7 @@ All registers are 32 bits wide. Unused bits read zero.
      - ``COMMAND``
      - W
      - 
-     - write 1 to [0] for ``BX_LOAD``, to [1] for ``BIST_START``
+     - write 1 to [0] for ``BX_LOAD``, to [1] for ``BIST_START``; reads 0
    * - 0x07
      - ``STATUS``
      - R
@@ -447,7 +452,8 @@ macros 0 to 7, sort buffers 0 and 1 are macros 8 and 9.
 zero and ``core_reset`` is set. Otherwise the command is refused and sets
 its refused bit, which the next accepted command of its kind clears.
 ``BX_LOAD`` sets the bunch-crossing counter to ``{4'h0, BX_OFFSET}``
-within eight link cycles.
+at one link edge within eight link cycles after the ``COMMAND`` write's
+edge 48.
 
 Memory BIST
 -----------
@@ -458,8 +464,9 @@ up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
 Writes go through each macro's A_BIST port and reads through its B_BIST
 port. Each read is compared with the expected word, inverted for macros
 whose ``BIST_INVERT`` bit is set. A macro fails on its first mismatch. The
-run takes fewer than 12,000 core cycles. ``STATUS.busy`` is set from the
-accepted command until the end, then ``STATUS.done`` is set and
+run takes fewer than 12,000 core cycles. ``STATUS.busy`` is set and
+``STATUS.done`` cleared from the accepted command until the end, then
+``STATUS.done`` is set and
 ``BIST_FAIL`` holds the result until the next accepted start. The frame
 banks and sort buffers hold no frame data after a BIST run: release
 ``core_reset`` only after it.
@@ -487,9 +494,11 @@ Resets
        register file, counters and ``out_clk`` keep running.
    * - ``CTRL.link_reset`` set
      - 1 us
-     - Every receiver drops its partial hit and waits for an idle slot
-       again. Every link FIFO is flushed. The bunch-crossing counter keeps
-       running.
+     - Every receiver drops its partial hit once, uncounted, waits for an
+       idle slot and then receives on. The flush drops every hit completed
+       while the bit is set and counts it as overflow, or as flushed where
+       its FIFO took it before the flush reached the FIFO's write side.
+       Every link FIFO is flushed. The bunch-crossing counter keeps running.
    * - ``spi_cs_n`` high
      - 100 ns
      - Only the SPI bit counter and shift register are reset. A transfer

@@ -131,7 +131,10 @@ cycles plus some six cycles of turnaround a pass. At 30 Mhits/s a frame
 holds 12 hits on average (three times a Poisson mean of four clusters).
 That costs about 25 cycles of the 48-cycle frame period at ``W = 8``,
 about 40 at ``W = 4`` and about 18 at ``W = 16``, so every accepted width
-meets the rate. The region units take one hit a cycle. The output carries
+meets the rate. The rate holds when the clusters in each frame are Poisson
+with a mean of four. A run of larger frames (at ``SORT_WIDTH`` 4, every third
+frame holding 36 hits) overflows the link FIFOs, which count every hit lost.
+The region units take one hit a cycle. The output carries
 20.04 M words/s and needs 10 M cluster words and 5 M header and trailer
 words, which is 75% of it. A 32-word output FIFO absorbs bursts.
 

@@ -103,7 +103,7 @@ reason = "Lockup latches where a scan chain passes from one clock tree to anothe
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_en"]
 stage = "layout"
-reason = "Scan flops and chains are added after synthesis. In the RTL scan_en drives only the clock gates' test enables, which it holds open in shift, and out_data[7:0] carry the chain outputs only with test_mode high."
+reason = "Scan flops and chains are added after synthesis. In the RTL scan_en drives the clock gates' test enables, which it holds open in shift, and holds the SRAMs' functional memory enables low in shift; out_data[7:0] carry the chain outputs only with test_mode high."
 
 # CROSSINGS
 # A test mode puts every register on clk_core and bypasses the reset synchronizers.
