@@ -291,7 +291,7 @@ early: $(LAYOUT_DIR)/2_place.odb
 # printed as open and does not fail the run, as sign-off treats its own open items.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OWN_TARGETS := scan-shift-final four-state bist-final floorplan-check sram-slack layout-checks \
-  clock-tree-report finish-vs-signoff scan-enable-timing shift-power equivalence-release scan-grade \
+  clock-tree-report finish-vs-signoff scan-enable-timing shift-power scan-grade \
   scan-capture-final scan-broken capture-power scan-capture-rtl
 HANDOFF_TARGETS := handoff timing-reports timing-excerpt pad-map power-units liberty-top
 SIGNOFF_FLAGS ?=
