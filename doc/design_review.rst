@@ -510,10 +510,11 @@ with ``scan_en`` (``00da859``), and the review read that as the change.
        first cycle after busy rises, against the same datasheet rule. A
        silently lost write can fail a good die at the next read of word 0.
        This is so since release 1.0.
-     - None in 1.5, whose function stays that of 1.4. An idle cycle after
-       busy rises would change the BIST. Listed as a deviation from the
-       datasheet in the test-mode description.
-     - Not covered. The kit's model does not show the rule.
+     - Release 1.6: the first busy cycle is idle, so the first write comes
+       at the second edge after the enable rises (``8887117``).
+     - Each SRAM wrapper asserts that no port is accessed at the edges next
+       to a change of its BIST enable; in the bench's ``bist`` test it fires
+       at every start on the 1.5 BIST and passes on 1.6.
    * - DR15-3
      - major
      - The kit's model skips a write whose enable or address is unknown,

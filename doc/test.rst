@@ -512,13 +512,12 @@ holds the BIST port off.
 ``BIST_FAIL`` holds its value until the next accepted start, which clears
 it. A start while a run is busy restarts the march.
 
-The first write of ``up(w0)`` comes in the first cycle after the BIST
-enable rises, while the macro's datasheet allows no access in the cycle
-before or after that pin changes. This is so in every release and is not
-changed in 1.5, whose function is that of 1.4. A lost write there can fail
-a good die at the next read of word 0, when the word held a one before the
-run (design review DR15-2). The run ends with two idle cycles before the enable falls,
-and leaves every word of every macro 0.
+The macro's datasheet allows no access in the cycle before or after its
+BIST enable changes. The first busy cycle is therefore idle, so the first
+write of ``up(w0)`` comes in the second, and the run ends with two idle
+cycles before the enable falls. Each SRAM wrapper asserts in simulation
+that no port of its macro is accessed at the edges next to a change of the
+BIST enable. A run leaves every word of every macro 0.
 
 Run time
 ~~~~~~~~
@@ -529,19 +528,20 @@ after it take two cycles on one address. The six elements make 1 + 2 + 2 +
 element that turns the direction starts on the address where the last one
 ended, so no cycle is lost between elements. Read data comes back two
 cycles after its read, through the capture register at each macro's pins,
-so the unit stays busy for two more cycles to make the last compare.
-``STATUS.busy`` is therefore high for 5,122 core cycles, 42.59 us at
-120.24 MHz, against the specification's bound of 12,000 cycles. The start
-command takes one cycle more to reach the sequencer.
+so the unit stays busy for two more cycles to make the last compare, and
+the idle first cycle adds one. ``STATUS.busy`` is therefore high for 5,123
+core cycles, 42.60 us at 120.24 MHz, against the specification's bound of
+12,000 cycles. The start command takes one cycle more to reach the
+sequencer.
 
 The BIST netlist test (``tests/bist_netlist``, ``make bist-netlist``)
 reads ``STATUS`` in back-to-back SPI transactions of 5 us each, and prints
-the time from its start command to the end of its ``BIST_FAIL`` read. On
-the synthesized netlist of commit ``3f19369`` that was 55,000 ns in both
-runs, ten ``STATUS`` reads and the ``BIST_FAIL`` read, which fits a run of
-42.6 us but cannot resolve it more finely. A probe of the busy register in
-the same simulation, outside the committed test, counted 5,122 rising edges
-of ``clk_core`` with busy high in each of the two runs.
+the time from its start command to the end of its ``BIST_FAIL`` read,
+which fits a run of 42.6 us but cannot resolve it more finely. A probe of
+the busy register in the bench's ``bist`` test on the RTL of release 1.6,
+outside the committed test, counted 5,123 rising edges of ``clk_core``
+with busy high in each of the test's three runs, and the first BIST access
+at the second of them.
 
 Self-check
 ~~~~~~~~~~
