@@ -1,4 +1,4 @@
-# RETIRED: not included in the build or CI. Release 1.6 changes the function (the link receiver's
+# Kept outside the build and CI. Release 1.6 changes the function (the link receiver's
 # hit at a link reset and the memory BIST's first cycle), so no release equals 1.5 or 1.4 in
 # functional use. At commit f236e8f, where this file is mk/release_equivalence.mk, `make
 # equivalence-release` proves the 1.5 RTL equal to that of release 1.4 as described below.
