@@ -1,20 +1,20 @@
 name,figure,value
 hcs_chip,bench_sustained_mhits_per_s,30
-hcs_chip,cell_area_um2,1.23242e+06
+hcs_chip,cell_area_um2,1.24434e+06
 hcs_chip,core_area_um2,5.14382e+06
-hcs_chip,core_power_mw,20.5321
+hcs_chip,core_power_mw,20.8872
 hcs_chip,die_area_um2,8.96404e+06
-hcs_chip,excepted_endpoints,15498
+hcs_chip,excepted_endpoints,15502
 hcs_chip,exceptions,25
-hcs_chip,hold_slack_ns,0.085445
+hcs_chip,hold_slack_ns,0.07702
 hcs_chip,max_delays_ns,8.316
 hcs_chip,multicycles,1
 hcs_chip,period_ns,8.316
-hcs_chip,power_mw,35.9181
-hcs_chip,setup_slack_ns,0.449873
-hcs_chip,synth_cells,39420
-hcs_chip,timed_endpoints,74353
-hcs_chip,wire_length_um,3.86788e+06
+hcs_chip,power_mw,36.2816
+hcs_chip,setup_slack_ns,0.616766
+hcs_chip,synth_cells,39407
+hcs_chip,timed_endpoints,74362
+hcs_chip,wire_length_um,4.00092e+06
 hcs_chip-eco,bench_sustained_mhits_per_s,30
 hcs_chip-eco,cell_area_um2,1.34142e+06
 hcs_chip-eco,core_area_um2,5.42182e+06
