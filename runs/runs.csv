@@ -57,3 +57,6 @@ signoff,partial_timing_1_5_a72d0ba_main_build,0.450,0,0.085,,,
 signoff,signoff_make_signoff_6794a8a_first_1_5_clone,0.450,0,0.085,0,0,1232424
 signoff,signoff_make_signoff_f236e8f_release_1_5,0.450,0,0.085,0,0,1232424
 signoff,release_1_5_f236e8f,0.450,0,0.085,0,0,1232424
+route,route_stage_1_6_8c3c48c_release_clone,0.717,,-0.135,,0,
+finish,finish_stage_1_6_8c3c48c_release_clone,0.616,,0.077,,0,
+signoff,signoff_make_signoff_8c3c48c_release_1_6,0.617,0,0.077,0,0,1244339
