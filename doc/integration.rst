@@ -8,16 +8,31 @@ in the interface document (Himlung-HCS interface), and the floorplan is
 derived in the implementation plan (Himlung-HCS plan, sections Floorplan
 and RTL freeze).
 
-Unless another run is named, the layout figures come from release 1.5,
+Unless another run is named, the layout figures come from release 1.6,
 the layout that ``make signoff`` built on a clean clone of main at
-``f236e8f`` (run record Release 1.5). Its timing is signed off on the kit's own standard-cell
+``8c3c48c`` (run record Release 1.6). Its timing is signed off on the kit's own standard-cell
 Liberty (libs.ref, revision 0.1.4, November 2025) at the slow, typical and
 fast corners. The hand-off Liberty models, their notes, the SPEF and the
 timing reports come from the same Liberty files and from sign-off's
-extraction. Releases 1.4 (``2d1cd10``) and 1.3 (``f94ee62``) stand on the same die, and releases
+extraction. Releases 1.5 (``f236e8f``), 1.4 (``2d1cd10``) and 1.3 (``f94ee62``) stand on the same die, and releases
 1.2 (``211aa89``) and 1.1 (``26341cc``) on the
 larger die of 3,055 um; release 1.0 (``8724f0e``) was signed off on
 revision 0.1.3, the flow platform's copy.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps the pins, registers, die and pad ring of release 1.5 and
+mends two faults of its function. A hit whose eighth nibble a receiver
+takes in the link cycle in which a link reset reaches it now goes on to its
+link FIFO, whose flush counts it as overflow or flushed; in 1.5 it was
+dropped uncounted. A link reset still drops a partial hit, and a receiver
+that then waits for an idle slot counts the nibbles it skips. The memory
+BIST leaves its first busy cycle idle, so no port of a macro is accessed at
+the edges next to a change of its BIST enable, as the macro's datasheet
+asks, and a run keeps ``STATUS.busy`` high one core cycle longer (5,123
+cycles). Nothing else in functional use changes; no equivalence proof with
+an earlier release stands for 1.6.
 
 Release 1.5
 -----------
@@ -405,20 +420,20 @@ sequence).
 What was run and what was not
 -----------------------------
 
-``make signoff`` on release 1.5 gave SIGNOFF PASS with every check of the
+``make signoff`` on release 1.6 gave SIGNOFF PASS with every check of the
 function, logic, timing in all four modes, layout and decks, and every one
-of the project's own checks passed, the fault grade at 91.67% against the
-target of 90% (run record Release 1.5). These parts were left out or are
+of the project's own checks passed, the fault grade at 91.80% against the
+target of 90% (run record Release 1.6). These parts were left out or are
 limited.
 
 * The kit's extra DRC rules are left out of the sign-off configuration
   (``[decks] extra_rules = false``), as a release does above 10,000 cells,
   because two of their parts run flat on one core for hours on this die.
-  ``make extra-drc``, which is no release run, ran them on the 1.5 layout.
+  ``make extra-drc``, which is no release run, ran them on the 1.6 layout.
   The density and well parts, four of the six extra-rule parts and the
   main deck's two parts found no marker, and the device-layer part and
-  the latch-up part had not ended after five hours on one core each
-  (run record Release 1.5).
+  the latch-up part had not ended after 2 h 15 min on one core each
+  (run record Release 1.6).
 * The memory patterns hold only after a run of the memory BIST, applied as
   one block in file order (Himlung-HCS test modes, section Tester
   sequence). A collision of the SRAM's two ports at one address is taken

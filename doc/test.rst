@@ -345,13 +345,14 @@ a write's enable or address is unknown, on a collision of the two ports,
 and in ``B_DOUT`` at the start of every pattern. The arrays' contents are
 carried through the memory patterns in order from the BIST's zeros, for
 the good machine and for each faulty one, and a faulty machine whose fault
-may change what the BIST leaves starts from unknown words. The 32 memory
+may change what the BIST leaves starts from unknown words. The memory
 patterns use 16 fresh addresses in each of two groups (the two sort
 buffers never read together), the first two with data 0x55555555 and
-0xAAAAAAAA.
+0xAAAAAAAA; the generator drops a pattern that may read a word left
+unknown, so release 1.6 has 31 of the 32.
 
-The grade of the release 1.5 layout (``make scan-grade``, run record
-Release 1.5):
+The grade of the release 1.6 layout (``make scan-grade``, run record
+Release 1.6):
 
 .. list-table::
    :header-rows: 1
@@ -359,59 +360,58 @@ Release 1.5):
    * - Faults
      - Count
    * - On every signal pin, stuck-at 0 and 1
-     - 422,130
+     - 426,004
    * - Drawn, seed 1
      - 20,000
    * - Detected by capture patterns
-     - 11,555
+     - 11,608
    * - Detected by the memory patterns
-     - 430
+     - 424
    * - Detected by the reset patterns
-     - 152
+     - 161
    * - Detected by the chain test
-     - 6,196
+     - 6,167
    * - Untestable: reset pins tied high on flops without a reset
-     - 577
+     - 579
    * - Untestable: spare cells
-     - 312
+     - 319
    * - Untestable: logic feeding only SRAM pins that no access uses
-     - 168
+     - 174
    * - Untestable: antenna diodes
-     - 146
+     - 121
    * - Untestable: SRAM pins that no access uses (the BIST port, held off
        in test mode, and the tied write data and mask of port B)
-     - 115
+     - 138
    * - Untestable: SRAM pins stuck at their tie value
-     - 108
+     - 106
    * - Untestable: tie cells stuck at their own value
-     - 91
+     - 98
    * - Untestable: SRAM read data without a load (port A)
-     - 36
+     - 26
    * - Untestable: no path to an observed point, test-mode constants,
        unselected functional clocks
-     - 11
+     - 12
    * - Not detected and not proved untestable
-     - 103
+     - 67
    * - Fault coverage, 95% interval
-     - 91.67% (91.27 to 92.04%)
+     - 91.80% (91.41 to 92.17%)
    * - Test coverage, 95% interval
-     - 99.44% (99.32 to 99.54%)
+     - 99.64% (99.54 to 99.71%)
 
-The 1,367 patterns are 1,323 captures, one reset, one chip-select reset, 32
-memory patterns and 10 of the chain test. The 430 faults that the memory
+The 1,380 patterns are 1,334 captures, one reset, one chip-select reset, 31
+memory patterns and 13 of the chain test. The 424 faults that the memory
 patterns detect would be untestable with the memories held off as in 1.4:
-293 in logic that feeds only SRAM inputs, 89 on SRAM pins and 47 on the
+306 in logic that feeds only SRAM inputs, 83 on SRAM pins and 35 on the
 read data. Release 1.4 reached 89.53% against a ceiling of 89.69%.
 
 Every untestable class is checked on each fault by the structure that
 makes it so, and a fault that a pattern detects while a class claims it
 stops the grade. The grade report (``build/patterns/fault_grade.txt``)
 gives each class and its reason in one line, and
-``build/patterns/fault_classes.tsv`` lists every classed fault. Of the 103
-faults not detected, 29 are on scan enables of flops, about 25 of them of
-read-data registers, which would need a shift of known read data, and some
-are on read enables and clocks of port B, whose read data starts every
-memory pattern unknown (design review DR15-5). The test coverage, detected
+``build/patterns/fault_classes.tsv`` lists every classed fault. Of the 67
+faults neither detected nor proved untestable, 17 are on scan enables of
+flops and one on a clock gate's, and 3 on port B's memory enable, whose
+read data starts every memory pattern unknown (design review DR15-5). The test coverage, detected
 over all drawn less the untestable, is the patterns' own figure.
 
 Three kinds of test apply the patterns:
@@ -555,14 +555,12 @@ the BIST twice over SPI on the synthesized netlist, once with
 ``BIST_INVERT`` = 0, where every macro must pass, and once with 0x259,
 where exactly macros 0, 3, 4, 6 and 9 must fail.
 
-We ran it on the synthesized netlist of commit ``3f19369`` and on the
-routed netlist of the ``2797e7e`` layout (as ``make bist-final`` does).
-Both passed:
+The release 1.6 run (``make signoff`` on a clean clone of ``8c3c48c``) ran
+it on the routed netlist (``make bist-final``) and passed:
 
 .. code-block:: text
 
-   bist netlist: PASS, BIST_INVERT 0x000: BIST_FAIL 0x00000000; BIST_INVERT 0x259: BIST_FAIL 0x00000259, on build/synth/hcs_chip.v in 3 s
-   bist netlist: PASS, BIST_INVERT 0x000: BIST_FAIL 0x00000000; BIST_INVERT 0x259: BIST_FAIL 0x00000259, on build/layout/final.v in 71 s
+   bist netlist: PASS, BIST_INVERT 0x000: BIST_FAIL 0x00000000; BIST_INVERT 0x259: BIST_FAIL 0x00000259, on build/layout/final.v in 20 s
 
 Like the scan test, these simulations have no delays.
 
@@ -572,5 +570,5 @@ ports, so the functional ports and the macros' input muxes between the two
 are not exercised by it. They are covered only by the functional runs of
 the bench. The ``bist`` timing mode holds the BIST enable high by case
 analysis and times the BIST ports at the core clock. The whole sign-off
-run on the clean rebuild of commit ``2797e7e`` met it with 0.284 ns of setup slack
-at the slow corner and 0.120 ns of hold slack at the fast corner.
+run of release 1.6 met it with 0.617 ns of setup slack
+at the slow corner and 0.077 ns of hold slack at the fast corner.
