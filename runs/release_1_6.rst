@@ -136,7 +136,7 @@ Commits of each run
    * - The probe of the BIST's busy cycles (doc/test.rst)
      - ``615b7e4``, the RTL and bench in the simulator with a probe module outside the repository
    * - CI
-     - ``d978f61``, in a clean clone with an empty HOME
+     - ``d978f61`` and ``a99fd08``, each in a clean clone with an empty HOME
 
 Release bars
 ------------
@@ -289,7 +289,7 @@ main (patience 6, the same layout as the release clone's, above) from 06:38 UTC,
 07:12. These ended with 0 markers: extra1 (07:36), density (07:37), extra3 (08:02), extra2 (08:03),
 extra5 (08:16), wells (08:18) and the main deck's front (08:27) and back (08:41) parts. The
 device-layer part extra0 (181 rules from NW.a on) and the latch-up part extra4 (LU.c, LU.c1), flat
-on one core each, had not ended after 2 h 15 min at 09:27 UTC; they stay open in tb/pending as a
+on one core each, had not ended after 4 h 46 min at 11:58 UTC; they stay open in tb/pending as a
 'tool:' row, as on the 1.5 layout, with what sign-off says of the extra rules over 10,000 cells.
 
 CI
@@ -297,4 +297,6 @@ CI
 
 .ci/run on a clean clone of ``d978f61`` (which adds to ``8c3c48c`` only files outside the build and
 tools/README.rst), with an empty HOME, from 08:38 to 08:46 UTC beside the release bars and the extra
-DRC rules: ``10 passed, 0 failed`` in 463 s (real 7 min 43 s).
+DRC rules: ``10 passed, 0 failed`` in 463 s (real 7 min 43 s). The same on a clean clone of
+``a99fd08``, whose commits after ``d978f61`` hold only records and documents, from 09:27 to 09:35
+beside the extra DRC rules: ``10 passed, 0 failed`` in 451 s.
