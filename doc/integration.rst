@@ -432,7 +432,7 @@ limited.
   ``make extra-drc``, which is no release run, ran them on the 1.6 layout.
   The density and well parts, four of the six extra-rule parts and the
   main deck's two parts found no marker, and the device-layer part and
-  the latch-up part had not ended after 2 h 15 min on one core each
+  the latch-up part had not ended after 4 h 46 min on one core each
   (run record Release 1.6).
 * The memory patterns hold only after a run of the memory BIST, applied as
   one block in file order (Himlung-HCS test modes, section Tester
