@@ -97,6 +97,7 @@ module frame_bank (
 
   sram_512x32 u_sram (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .a_men       (write_enable_q),

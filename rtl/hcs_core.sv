@@ -357,6 +357,7 @@ module hcs_core #(
   for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_sort_buffer
     sort_buffer u_sort_buffer (
       .clk           (clk_core),
+      .rst_n         (rst_core_n),
       .test_mode     (test_mode),
       .scan_en       (scan_en),
       .write_enable  (sort_write_enable[buffer]),

@@ -1,6 +1,7 @@
 // Sort buffer with the capture register at its read pins.
 module sort_buffer (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
 
@@ -49,6 +50,7 @@ module sort_buffer (
 
   sram_512x32 u_sram (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .a_men       (write_enable),
