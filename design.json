@@ -72,7 +72,7 @@
       "+test=late,queued +seed=3",
       "+test=limit,testmode +seed=4",
       "+test=registers,clears +seed=5",
-      "+test=bist +seed=6",
+      "+test=bist,bistreset +seed=6",
       "+test=resets,pointers +seed=7",
       "+test=beats +seed=8",
       "+test=links,linkreset +seed=9",

@@ -40,6 +40,7 @@ package hcs_tests_pkg;
         "limit": test_limit();
         "registers": test_registers();
         "bist": test_bist();
+        "bistreset": test_bistreset();
         "resets": test_resets();
         "beats": test_beats();
         "links": test_links();
@@ -767,6 +768,51 @@ package hcs_tests_pkg;
       // the banks and sort buffers carry no frame data afterwards
       ctrl_write_aligned(6'b000011);
       set_generators(GEN_WORKLOAD, 6'b000011);
+      #5000.0;
+      final_check();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // RST_N DURING A BIST RUN
+    // -------------------------------------------------------------------------
+    // rst_n falls at a random core cycle of a march, in three rounds: one early in the run and two
+    // after a read of STATUS that shows the run busy. The SRAM wrappers' assertions stay on. After
+    // each reset the registers read their reset values; then a whole BIST passes on the arrays and
+    // traffic comes out whole. A run is busy for 5,123 core cycles from its start.
+    task test_bistreset();
+      bit [31:0] status;
+      int        cycles;
+      int        address_list [$];
+      watchdog_us = 600.0;
+      chip_reset();
+      address_list = '{REG_CTRL, REG_LATE_WINDOW, REG_HIT_LIMIT, REG_TOT_MIN, REG_BX_OFFSET, REG_TOT_CLASS,
+                       REG_TOT_CLASS + 1, REG_TOT_CLASS + 2, REG_TOT_CLASS + 3, REG_BIST_INVERT};
+      for (int round = 0; round < 3; round++) begin
+        reg_write(REG_CTRL, CORE_RESET);
+        reg_write(REG_BIST_INVERT, $urandom_range(0, 1023));
+        reg_write(REG_COMMAND, 2);
+        if (round == 0) begin
+          cycles = $urandom_range(2, 600);
+        end else begin
+          reg_read(REG_STATUS, status);
+          if (status[0] !== 1'b1)
+            fail($sformatf("BIST: STATUS %h right after an accepted start, busy expected", status));
+          cycles = $urandom_range(int'(($realtime - bist_start_time) / core_period) + 1, 5000);
+        end
+        // chip_reset lowers rst_n within five link cycles of this point, at a phase of the link clock
+        #(bist_start_time + (cycles + $urandom_range(0, 99) / 100.0) * core_period - $realtime);
+        $display("%0.1f ns: rst_n falls about %0d core cycles after the BIST start", $realtime, cycles);
+        chip_reset(100.0 + $urandom_range(0, 150));
+        foreach (address_list[i]) reg_check(address_list[i], shadow_value(address_list[i]), " after rst_n during BIST");
+        reg_check(REG_STATUS, 0, " after rst_n during BIST");
+        reg_check(REG_BIST_FAIL, 0, " after rst_n during BIST");
+      end
+
+      // a whole run on the same arrays, then traffic
+      reg_write(REG_CTRL, CORE_RESET);
+      bist_run(0);
+      ctrl_write_aligned(ALL_LINKS);
+      set_generators(GEN_WORKLOAD, ALL_LINKS);
       #5000.0;
       final_check();
     endtask
