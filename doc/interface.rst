@@ -494,8 +494,10 @@ Resets
        register file, counters and ``out_clk`` keep running.
    * - ``CTRL.link_reset`` set
      - 1 us
-     - Every receiver drops its partial hit once, uncounted, waits for an
-       idle slot and then receives on. The flush drops every hit completed
+     - In the link cycle in which the reset reaches it, a receiver drops
+       its partial hit and ignores the slot that it takes, counting
+       neither, unless that slot completes a hit. It then waits for an idle
+       slot and receives on. The flush drops every hit completed
        while the bit is set and counts it as overflow, or as flushed where
        its FIFO took it before the flush reached the FIFO's write side.
        Every link FIFO is flushed. The bunch-crossing counter keeps running.
