@@ -517,7 +517,9 @@ BIST enable changes. The first busy cycle is therefore idle, so the first
 write of ``up(w0)`` comes in the second, and the run ends with two idle
 cycles before the enable falls. Each SRAM wrapper asserts in simulation
 that no port of its macro is accessed at the edges next to a change of the
-BIST enable. A run leaves every word of every macro 0.
+BIST enable, wherever the core reset is inactive at both edges: ``rst_n``
+ends a run at once, next to an access, and nothing reads the words that
+the aborted run leaves. A whole run leaves every word of every macro 0.
 
 Run time
 ~~~~~~~~
