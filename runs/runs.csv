@@ -60,3 +60,6 @@ signoff,release_1_5_f236e8f,0.450,0,0.085,0,0,1232424
 route,route_stage_1_6_8c3c48c_release_clone,0.717,,-0.135,,0,
 finish,finish_stage_1_6_8c3c48c_release_clone,0.616,,0.077,,0,
 signoff,signoff_make_signoff_8c3c48c_release_1_6,0.617,0,0.077,0,0,1244339
+route,route_stage_1_7_e6cb591_release_clone,0.717,,-0.135,,0,
+finish,finish_stage_1_7_e6cb591_release_clone,0.616,,0.077,,0,
+signoff,signoff_make_signoff_e6cb591_release_1_7,0.617,0,0.077,0,0,1244339
