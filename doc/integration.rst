@@ -8,16 +8,26 @@ in the interface document (Himlung-HCS interface), and the floorplan is
 derived in the implementation plan (Himlung-HCS plan, sections Floorplan
 and RTL freeze).
 
-Unless another run is named, the layout figures come from release 1.6,
+Unless another run is named, the layout figures come from release 1.7,
 the layout that ``make signoff`` built on a clean clone of main at
-``8c3c48c`` (run record Release 1.6). Its timing is signed off on the kit's own standard-cell
+``e6cb591`` (run record Release 1.7), the same as release 1.6's. Its timing is signed off on the kit's own standard-cell
 Liberty (libs.ref, revision 0.1.4, November 2025) at the slow, typical and
 fast corners. The hand-off Liberty models, their notes, the SPEF and the
 timing reports come from the same Liberty files and from sign-off's
-extraction. Releases 1.5 (``f236e8f``), 1.4 (``2d1cd10``) and 1.3 (``f94ee62``) stand on the same die, and releases
+extraction. Releases 1.6 (``8c3c48c``), 1.5 (``f236e8f``), 1.4 (``2d1cd10``) and 1.3 (``f94ee62``) stand on the same die, and releases
 1.2 (``211aa89``) and 1.1 (``26341cc``) on the
 larger die of 3,055 um; release 1.0 (``8724f0e``) was signed off on
 revision 0.1.3, the flow platform's copy.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's netlist and layout; its RTL differs only in
+the SRAM wrapper's assertion of the BIST enable rule, which now counts a
+change of the BIST enable only where the core reset was inactive at both
+edges. A simulation of the RTL that drives ``rst_n`` during a BIST run no
+longer stops there. Pins, registers, function, die, pad ring, test modes
+and hand-off views are those of release 1.6.
 
 Release 1.6
 -----------
@@ -429,11 +439,11 @@ limited.
 * The kit's extra DRC rules are left out of the sign-off configuration
   (``[decks] extra_rules = false``), as a release does above 10,000 cells,
   because two of their parts run flat on one core for hours on this die.
-  ``make extra-drc``, which is no release run, ran them on the 1.6 layout.
-  The density and well parts, four of the six extra-rule parts and the
-  main deck's two parts found no marker, and the device-layer part and
-  the latch-up part had not ended after 4 h 46 min on one core each
-  (run record Release 1.6).
+  ``make extra-drc``, which is no release run, ran them on the layout of
+  releases 1.6 and 1.7. The density and well parts, four of the six
+  extra-rule parts and the main deck's two parts found no marker, and the
+  device-layer part and the latch-up part had not ended after 2 h 21 min on
+  one core each (run record Release 1.7).
 * The memory patterns hold only after a run of the memory BIST, applied as
   one block in file order (Himlung-HCS test modes, section Tester
   sequence). A collision of the SRAM's two ports at one address is taken
