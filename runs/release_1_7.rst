@@ -156,13 +156,16 @@ their default and patience 6, then ``signoff run ... -D layout=... -j 4 --only d
 from 12:49 UTC on the layout folder of release 1.6's clean clone, whose GDS the 1.7 clone rebuilt
 (above), so that the rules started before the 1.7 layout existed. The density, wells, extra1,
 extra2, extra3 and extra5 parts and the main deck's front and back parts ended between 13:21 and
-14:20 UTC with 0 markers. The device-layer part extra0 (181 rules) and the latch-up part extra4,
-flat on one core each, had not ended after 2 h 21 min, at 15:10 UTC, so their result stays open in
-tb/pending ('tool:' row), as on 1.6 (4 h 46 min) and 1.5 (5 h 0 min). The run was left going
-and its end is not in this record.
+14:20 UTC with 0 markers. Both remaining parts started at 12:56:58 and ran flat on one core each.
+The latch-up part extra4 (LU.c, LU.c1), which had not ended on 1.6 (4 h 46 min) or 1.5 (5 h 0
+min), ended at 17:14:57 UTC after 15,482 s (4 h 18 min, 3.0 GB at its end): ``Rule LU.c: 0
+error(s)``, ``Rule LU.c1: 0 error(s)``. The device-layer part extra0 (181 rules) had not ended
+after 4 h 56 min, at 17:53 UTC, so its result stays open in tb/pending ('tool:' row). The run was
+left going and its end is not in this record.
 
 CI
 --
 
-``.ci/run`` on a clean clone of ``e6cb591`` with an empty HOME, beside the release build and the
-extra DRC rules: ``10 passed, 0 failed`` in 391 s (real 6 min 31 s).
+``.ci/run`` on clean clones with an empty HOME: ``10 passed, 0 failed`` in 391 s (real 6 min 31 s)
+on ``e6cb591``, beside the release build and the extra DRC rules, and in 303 s (real 5 min 3 s) on
+``bd32f59``, beside the extra DRC rules.
