@@ -440,10 +440,10 @@ limited.
   (``[decks] extra_rules = false``), as a release does above 10,000 cells,
   because two of their parts run flat on one core for hours on this die.
   ``make extra-drc``, which is no release run, ran them on the layout of
-  releases 1.6 and 1.7. The density and well parts, four of the six
-  extra-rule parts and the main deck's two parts found no marker, and the
-  device-layer part and the latch-up part had not ended after 2 h 21 min on
-  one core each (run record Release 1.7).
+  releases 1.6 and 1.7. The density and well parts, five of the six
+  extra-rule parts (the latch-up part after 4 h 18 min) and the main
+  deck's two parts found no marker, and the device-layer part had not
+  ended after 4 h 56 min on one core (run record Release 1.7).
 * The memory patterns hold only after a run of the memory BIST, applied as
   one block in file order (Himlung-HCS test modes, section Tester
   sequence). A collision of the SRAM's two ports at one address is taken
@@ -466,7 +466,7 @@ Open items
 
 These stand open in the README's status.
 
-* The kit's extra DRC rules' device-layer and latch-up parts had not
-  ended after five hours on the 1.5 layout.
+* The kit's extra DRC rules' device-layer part had not ended after 4 h 56
+  min on the layout of 1.6 and 1.7.
 * The monitor is merged at tape-out, with the supply, pads, fill and
   checks listed above.
