@@ -443,7 +443,7 @@ limited.
   releases 1.6 and 1.7. The density and well parts, five of the six
   extra-rule parts (the latch-up part after 4 h 18 min) and the main
   deck's two parts found no marker, and the device-layer part had not
-  ended after 4 h 56 min on one core (run record Release 1.7).
+  ended after 4 h 55 min on one core (run record Release 1.7).
 * The memory patterns hold only after a run of the memory BIST, applied as
   one block in file order (Himlung-HCS test modes, section Tester
   sequence). A collision of the SRAM's two ports at one address is taken
@@ -466,7 +466,7 @@ Open items
 
 These stand open in the README's status.
 
-* The kit's extra DRC rules' device-layer part had not ended after 4 h 56
+* The kit's extra DRC rules' device-layer part had not ended after 4 h 55
   min on the layout of 1.6 and 1.7.
 * The monitor is merged at tape-out, with the supply, pads, fill and
   checks listed above.

@@ -160,7 +160,7 @@ extra2, extra3 and extra5 parts and the main deck's front and back parts ended b
 The latch-up part extra4 (LU.c, LU.c1), which had not ended on 1.6 (4 h 46 min) or 1.5 (5 h 0
 min), ended at 17:14:57 UTC after 15,482 s (4 h 18 min, 3.0 GB at its end): ``Rule LU.c: 0
 error(s)``, ``Rule LU.c1: 0 error(s)``. The device-layer part extra0 (181 rules) had not ended
-after 4 h 56 min, at 17:53 UTC, so its result stays open in tb/pending ('tool:' row). The run was
+after 4 h 55 min, at 17:52 UTC, so its result stays open in tb/pending ('tool:' row). The run was
 left going and its end is not in this record.
 
 CI
