@@ -58,6 +58,21 @@ mended RTL none, exit status 0 and ``BENCH PASS``. The simulator's bench prints 
 the 1.6 RTL too, since the bench does not see the RTL's assertions; the simulator's exit status
 and the sign-off bench do.
 
+Probe of ``test_mode`` during a BIST run
+----------------------------------------
+
+In the simulator named in tools/, with the RTL and bench of release 1.7 (``e6cb591``), a probe
+module outside the repository forced ``test_mode`` high for ten core cycles (30,000 to 30,083 ns)
+inside the ``bist`` test's first run (seed 6), with ``rst_n`` high. Test mode drops the BIST enable
+and the BIST port enables at once, and the wrapper's assertion failed 20 times, in each of the ten
+wrappers at the rise and at the fall; the bench then failed the run (4 errors: three SPI reads and
+the BIST not done). The run was repeated at ``c11ff74`` (the same RTL and bench), with the same 20
+failures, beside a second probe that held ``rst_n`` low from 30,000 to 30,300 ns and raised
+``test_mode`` for the same ten cycles inside that reset: no assertion failed (the bench failed on
+the reset that it did not expect). The test note (section Scan) says that ``test_mode`` changes
+only while ``rst_n`` is low, so the first probe's input is outside the chip's rules and the wrapper
+stays as it is.
+
 Run
 ---
 
@@ -129,6 +144,9 @@ Commits of each run
    * - Sign-off's rtl, equiv, structure, crossings, slack and mutants checks ahead of the release
      - ``7399c66`` in the working folder of main, whose layout was 1.6's: all six passed, the
        mutants' survivors those of 1.6
+   * - The probes of ``test_mode`` during a BIST run (above)
+     - the RTL and bench of ``e6cb591``, at 15:10 UTC, and again at ``c11ff74``, in the
+       working folder of main, in the simulator with probe modules outside the repository
    * - ``make extra-drc``
      - the configuration of ``abff400`` on the 1.6 layout of the clean clone of ``8c3c48c``,
        whose GDS the 1.7 clone rebuilt (above)
