@@ -440,10 +440,9 @@ limited.
   (``[decks] extra_rules = false``), as a release does above 10,000 cells,
   because two of their parts run flat on one core for hours on this die.
   ``make extra-drc``, which is no release run, ran them on the layout of
-  releases 1.6 and 1.7. The density and well parts, five of the six
-  extra-rule parts (the latch-up part after 4 h 18 min) and the main
-  deck's two parts found no marker, and the device-layer part had not
-  ended after 4 h 55 min on one core (run record Release 1.7).
+  release 1.7: every part found no marker (863 rules), the latch-up part
+  after 3 h 46 min and the device-layer part after 5 h 0 min, each flat on
+  one core (run record Release 1.7).
 * The memory patterns hold only after a run of the memory BIST, applied as
   one block in file order (Himlung-HCS test modes, section Tester
   sequence). A collision of the SRAM's two ports at one address is taken
@@ -466,7 +465,5 @@ Open items
 
 These stand open in the README's status.
 
-* The kit's extra DRC rules' device-layer part had not ended after 4 h 55
-  min on the layout of 1.6 and 1.7.
 * The monitor is merged at tape-out, with the supply, pads, fill and
   checks listed above.

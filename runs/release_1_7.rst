@@ -147,9 +147,12 @@ Commits of each run
    * - The probes of ``test_mode`` during a BIST run (above)
      - the RTL and bench of ``e6cb591``, at 15:10 UTC, and again at ``c11ff74``, in the
        working folder of main, in the simulator with probe modules outside the repository
-   * - ``make extra-drc``
+   * - ``make extra-drc``, first run
      - the configuration of ``abff400`` on the 1.6 layout of the clean clone of ``8c3c48c``,
        whose GDS the 1.7 clone rebuilt (above)
+   * - ``make extra-drc``, second run
+     - the configuration of ``c11ff74`` (the same as ``abff400``'s) on the layout of the clean
+       clone of ``e6cb591``
    * - CI
      - ``e6cb591``, in a clean clone with an empty HOME
 
@@ -178,8 +181,28 @@ extra2, extra3 and extra5 parts and the main deck's front and back parts ended b
 The latch-up part extra4 (LU.c, LU.c1), which had not ended on 1.6 (4 h 46 min) or 1.5 (5 h 0
 min), ended at 17:14:57 UTC after 15,482 s (4 h 18 min, 3.0 GB at its end): ``Rule LU.c: 0
 error(s)``, ``Rule LU.c1: 0 error(s)``. The device-layer part extra0 (181 rules) had not ended
-after 4 h 55 min, at 17:52 UTC, so its result stays open in tb/pending ('tool:' row). The run was
-left going and its end is not in this record.
+after 4 h 55 min, at 17:52 UTC, so its result stayed open in tb/pending ('tool:' row). That run
+was stopped with the session and its end is not known.
+
+The rules ran again, whole, on release 1.7's own layout: the commands of ``make extra-drc`` (the
+same copy of the sign-off configuration, byte for byte) from the working folder of main at
+``c11ff74``, with ``-D layout=`` the layout folder of the clean clone of ``e6cb591`` (above) and
+``-j 4``, from 18:41:05 UTC, beside CI for its first ten minutes and otherwise alone on the machine.
+The density, extra1, extra2, extra3, extra5, wells and the main deck's front and back parts ended
+between 19:01 and 19:41 UTC with 0 markers. The latch-up part extra4 ended at 22:32:00 after
+13,584 s (3 h 46 min), ``Rule LU.c: 0 error(s)``, ``Rule LU.c1: 0 error(s)``. The device-layer
+part extra0 ended at 23:46:10 after 18,034 s (5 h 0 min, 6.5 GB at its end), every rule with 0
+errors and ``Number of DRC errors for maximum rule set: 0``. Sign-off's lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 18311 s
+   SIGNOFF PARTIAL hcs_chip-extra-drc (not signed off): 1 passed; not run: lock, design, ...
+
+Its items: ``gds/wires`` 0 shapes of the database missing from the GDS, ``gds/cells`` 0 cells
+differing, ``deck`` 863 KLayout rules and density, with the figure ``drc_violations`` 0. So the
+'tool:' row left tb/pending, which lists nothing now. The kit's SRAM, pad, corner and pad-filler
+cells are black boxes in this check, as in sign-off's DRC.
 
 CI
 --
