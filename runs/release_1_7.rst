@@ -209,4 +209,6 @@ CI
 
 ``.ci/run`` on clean clones with an empty HOME: ``10 passed, 0 failed`` in 391 s (real 6 min 31 s)
 on ``e6cb591``, beside the release build and the extra DRC rules, and in 303 s (real 5 min 3 s) on
-``bd32f59``, beside the extra DRC rules.
+``bd32f59``, beside the extra DRC rules. After the release: 10 passed, 0 failed in 259 s on the tree of
+``c11ff74`` and in 252 s on ``81193e6``, both beside the second run of the extra DRC rules, and in
+417 s on ``ade73c8``, after it.
